@@ -1,0 +1,213 @@
+Henrietta-ATS interface specification
+=====================================
+
+Henrietta-ATS takes transform units from the intra predictor as four
+valid/ready streams and sends each unit's quantized levels with side
+information to the entropy coder. A request/acknowledge register port on
+its own clock carries configuration, status and the memory BIST. This
+document gives what is seen at the top ports, fully enough to verify from.
+The function that turns a unit's samples into its levels is given in the
+implementation plan, section Function.
+
+Ports
+-----
+
+=================  ====  =====  ========  ===========================================
+port               dir   width  clock     meaning
+=================  ====  =====  ========  ===========================================
+clk                in    1               pipe clock, 1.41 GHz
+rst_n              in    1      async     pipe reset, active low
+ip_desc_valid      in    1      clk       descriptor stream
+ip_desc_ready      out   1      clk
+ip_desc_data       in    16     clk       unit descriptor
+ip_res_valid       in    1      clk       residual stream
+ip_res_ready       out   1      clk
+ip_res_data        in    44     clk       four 11-bit signed residual samples
+ip_pred_valid      in    1      clk       prediction edge stream
+ip_pred_ready      out   1      clk
+ip_pred_data       in    40     clk       four 10-bit prediction samples
+ip_tpl_valid       in    1      clk       template prediction stream
+ip_tpl_ready       out   1      clk
+ip_tpl_data        in    40     clk       four 10-bit template prediction samples
+ec_valid           out   1      clk       level stream
+ec_ready           in    1      clk
+ec_levels          out   64     clk       four 16-bit signed levels
+ec_side            out   16     clk       side information
+reg_clk            in    1               register port clock, 200 MHz, asynchronous
+reg_rst_n          in    1      async     register port reset, active low
+reg_req            in    1      reg_clk   access request
+reg_we             in    1      reg_clk   1 = write
+reg_addr           in    8      reg_clk   register address
+reg_wdata          in    32     reg_clk   write data
+reg_ack            out   1      reg_clk   access acknowledge
+reg_rdata          out   32     reg_clk   read data, valid while reg_ack is high
+test_mode          in    1               scan test mode
+scan_en            in    1               scan shift enable
+scan_in            in    32              scan chain inputs
+scan_out           out   32              scan chain outputs
+=================  ====  =====  ========  ===========================================
+
+In sample streams, sample i of a beat sits at bits [11i+10:11i] (residual)
+or [10i+9:10i] (others). Level i of a beat sits at ``ec_levels[16i+15:16i]``.
+
+Streams
+-------
+
+Each stream transfers a beat in a cycle in which its valid and ready are
+both high at a rising edge of ``clk``. A source holds its beat until it is
+taken. The streams carry no framing: the beat counts below, set by the
+descriptor's size, delimit the units.
+
+======================  ==============  ====================================================
+stream                  beats a unit    order
+======================  ==============  ====================================================
+descriptor              1
+residual                S*S/4           raster: row 0 beats 0 to S/4-1, then row 1, ...
+prediction edge         2S-4            rows 0 to S-5: columns S-4 to S-1, one beat a row;
+                                        then rows S-4 to S-1, S/4 beats each
+template prediction     2S              above rows a = 0 to 3, S/4 beats each (columns
+                                        left to right); then left rows 0 to S-1, one beat
+                                        each holding left columns b = 0 to 3
+level (output)          S*S/4           raster order of the levels
+======================  ==============  ====================================================
+
+Descriptor:
+
+======  ==========================================================
+bits    field
+======  ==========================================================
+0       size: 1 = 16x16, 0 = 8x8
+9:1     x: column of the unit in 8-sample units (0 to 479)
+13:10   y: row within the 128-row CTU in 8-row units
+14      above available
+15      left available
+======  ==========================================================
+
+A 16x16 unit has x and y even. Units arrive in z-order within each CTU and
+CTUs in raster order, so the unit just before a unit is never directly
+above it.
+
+Side information, the same on every beat of a unit except the flags:
+
+======  ==========================================================
+bits    field
+======  ==========================================================
+3:0     pairing 3*h + v (h, v: 0 DCT-II, 1 DST-VII, 2 DCT-VIII)
+4       size: 1 = 16x16
+12:5    last: raster index of the last nonzero level, 0 if none
+13      first beat of the unit
+14      last beat of the unit
+15      0
+======  ==========================================================
+
+Sample beats of a unit are accepted only after the unit's descriptor. The
+block holds two units in its input buffers; when both are taken, the
+readies of the streams that have finished their unit fall until a unit
+starts. Units leave in arrival order. Nothing limits how long a source may
+wait between beats or how long ``ec_ready`` may stay low, and no input
+beat is lost or reordered for either. While ``ec_ready`` is low the pipe
+finishes the unit in flight and the next one, then stops.
+
+Throughput
+~~~~~~~~~~
+
+With every input stream ready ahead of need and ``ec_ready`` high, the
+first output beats of consecutive dependent 16x16 units are at most 370
+cycles apart. The interval for dependent 8x8 units is measured and
+reported but has no limit.
+
+Register port
+-------------
+
+An access is a four-phase handshake. The requester sets ``reg_we``,
+``reg_addr`` and ``reg_wdata`` and raises ``reg_req``; it holds all four
+until it sees ``reg_ack`` high. The block performs the access once, raises
+``reg_ack`` with ``reg_rdata`` valid for a read, and holds both until the
+requester lowers ``reg_req``. The block then lowers ``reg_ack``, and the
+requester may start the next access once it has seen ``reg_ack`` low.
+Address and data are captured when the request is first seen and are not
+reset.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses not listed read 0 and ignore writes.
+
+=======  ===============  ====  ===========  ==============================================
+address  name             type  reset        fields
+=======  ===============  ====  ===========  ==============================================
+0x00     ID               RO    0x41545301   identity
+0x01     CONTROL          RW    0            bit 0 hold: no descriptor is accepted while
+                                             set; bit 1 clear: write 1 to clear
+                                             UNIT_COUNT, reads 0
+0x02     QP               RW    32           bits 5:0; a write above 51 stores 51
+0x03     LAMBDA           RW    64           bits 15:0
+0x04     UNIT_COUNT       RO    0            units whose last beat has left, wrapping
+0x05     STATUS           RO    0x2          bit 0 busy: a unit is buffered or in flight;
+                                             bit 1 empty: the input buffers hold no beat
+                                             and no descriptor; bit 2 BIST running
+0x08     BIST_CONTROL     WO    0            bit 0 start: write 1 to request a run
+0x09     BIST_STATUS      RO    0            bit 0 running; bit 1 done; bit 2 fail;
+                                             bit 3 refused
+0x0A     BIST_FAIL_LO     RO    0            fail bits of macros 0 to 31
+0x0B     BIST_FAIL_HI     RO    0            fail bits of macros 32 to 35 in bits 3:0
+0x0C     BIST_FIRST       RO    0            bit 31 valid; bits 21:16 first failing
+                                             macro; bits 7:0 its address
+0x0D     BIST_CYCLES      RO    0            cycles of the last completed run
+=======  ===============  ====  ===========  ==============================================
+
+Macro numbers are listed in the implementation plan, section Test.
+
+Outcomes where requests meet
+----------------------------
+
+=========================================  ============================================
+case                                       outcome
+=========================================  ============================================
+QP or LAMBDA written while units flow      Each unit uses the values latched when its
+                                           descriptor was accepted. A write acknowledged
+                                           before a descriptor is accepted applies to
+                                           it; any later descriptor sees it too.
+Back-to-back accesses                      Each access completes in order. A read after
+                                           a write to the same register returns the
+                                           written value.
+CONTROL hold set while a unit flows        Units already accepted finish; no further
+                                           descriptor is accepted.
+BIST start while busy                      Refused: BIST_STATUS refused is set, running
+                                           and done are unchanged, nothing else changes.
+                                           Every ip ready is low for a few cycles while
+                                           the controller looks; no accepted beat is
+                                           lost.
+BIST start while idle                      Every ip ready falls, the controller checks
+                                           that no beat or descriptor was taken, runs
+                                           March C- on all 36 macros, marks the input
+                                           buffers and the template store empty, sets
+                                           done (and fail if any macro failed) and
+                                           raises the readies. A descriptor offered
+                                           while it runs waits.
+BIST start while BIST runs                 Ignored.
+Register access while BIST runs            Completes as usual.
+rst_n alone                                Every unit in flight is dropped, the input
+                                           buffers and all registers are cleared and
+                                           the template store is marked empty. Every
+                                           ready and reg_ack is low while rst_n is low
+                                           and until the pipe is out of reset. The
+                                           sources and the entropy coder restart at a
+                                           unit boundary with rst_n. A later unit whose
+                                           descriptor marks a neighbour available but
+                                           whose neighbour has not been written back
+                                           since the reset treats it as unavailable.
+rst_n while reg_ack is high                The access has completed and is not
+                                           repeated. reg_ack is low while the pipe is
+                                           in reset and rises again after it if
+                                           reg_req is still high, until reg_req falls.
+rst_n during an access not yet taken       The access waits and is performed once the
+                                           pipe is out of reset.
+reg_rst_n alone                            The clk side is untouched. An access the clk
+                                           side had already taken completes there
+                                           without reg_ack; any other is dropped. A
+                                           written register then holds either its old
+                                           or its new value, never a mix. The requester
+                                           restarts with reg_rst_n.
+Access in the first cycle after a reset    Served as usual.
+=========================================  ============================================
