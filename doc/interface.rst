@@ -140,15 +140,18 @@ address  name             type  reset        fields
 0x01     CONTROL          RW    0            bit 0 hold: no descriptor is accepted while
                                              set; bit 1 clear: write 1 to clear
                                              UNIT_COUNT, reads 0
-0x02     QP               RW    32           bits 5:0; a write above 51 stores 51
+0x02     QP               RW    32           bits 5:0; a write takes bits 5:0 and
+                                             stores 51 for a value above 51
 0x03     LAMBDA           RW    64           bits 15:0
 0x04     UNIT_COUNT       RO    0            units whose last beat has left, wrapping
 0x05     STATUS           RO    0x2          bit 0 busy: a unit is buffered or in flight;
                                              bit 1 empty: the input buffers hold no beat
                                              and no descriptor; bit 2 BIST running
 0x08     BIST_CONTROL     WO    0            bit 0 start: write 1 to request a run
-0x09     BIST_STATUS      RO    0            bit 0 running; bit 1 done; bit 2 fail;
-                                             bit 3 refused
+0x09     BIST_STATUS      RO    0            bit 0 running; bit 1 done: a run has
+                                             completed since reset; bit 2 fail: the
+                                             last run found a failing macro; bit 3
+                                             refused: the last start was refused
 0x0A     BIST_FAIL_LO     RO    0            fail bits of macros 0 to 31
 0x0B     BIST_FAIL_HI     RO    0            fail bits of macros 32 to 35 in bits 3:0
 0x0C     BIST_FIRST       RO    0            bit 31 valid; bits 21:16 first failing

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the transform kernel tables from the formulas of the specification.
-
-Outputs model/kernels.json and rtl/ats_kernel_pkg.sv. With --check, compares
-the committed files with freshly generated text and exits 1 on a difference.
-"""
 import argparse
 import json
 import math
