@@ -67,7 +67,7 @@ package ats_pkg;
   // Counted from the cycle in which a command is at the partition's input pins
   // to the cycle in which the answer is at its output pins.
   parameter int LANE_WIN_LAT = 3;                 // lvl_win to beat 0 of the stream
-  parameter int LANE_RD_LAT  = 4;                 // lvl_rd_en to its lvl_valid beat
+  parameter int LANE_RD_LAT  = 5;                 // lvl_rd_en to its lvl_valid beat
   parameter int BIST_LAT     = 6;                 // a BIST read to its bist_fail update
 
   // BIST
