@@ -15,7 +15,7 @@ Ports
 =================  ====  =====  ========  ===========================================
 port               dir   width  clock     meaning
 =================  ====  =====  ========  ===========================================
-clk                in    1               pipe clock, 1.41 GHz
+clk                in    1      --        pipe clock, 1.41 GHz
 rst_n              in    1      async     pipe reset, active low
 ip_desc_valid      in    1      clk       descriptor stream
 ip_desc_ready      out   1      clk
@@ -33,7 +33,7 @@ ec_valid           out   1      clk       level stream
 ec_ready           in    1      clk
 ec_levels          out   64     clk       four 16-bit signed levels
 ec_side            out   16     clk       side information
-reg_clk            in    1               register port clock, 200 MHz, asynchronous
+reg_clk            in    1      --        register port clock, 200 MHz, asynchronous
 reg_rst_n          in    1      async     register port reset, active low
 reg_req            in    1      reg_clk   access request
 reg_we             in    1      reg_clk   1 = write
@@ -41,10 +41,10 @@ reg_addr           in    8      reg_clk   register address
 reg_wdata          in    32     reg_clk   write data
 reg_ack            out   1      reg_clk   access acknowledge
 reg_rdata          out   32     reg_clk   read data, valid while reg_ack is high
-test_mode          in    1               scan test mode
-scan_en            in    1               scan shift enable
-scan_in            in    32              scan chain inputs
-scan_out           out   32              scan chain outputs
+test_mode          in    1      --        scan test mode
+scan_en            in    1      --        scan shift enable
+scan_in            in    32     --        scan chain inputs
+scan_out           out   32     --        scan chain outputs
 =================  ====  =====  ========  ===========================================
 
 In sample streams, sample i of a beat sits at bits [11i+10:11i] (residual)

@@ -1,0 +1,67 @@
+// Single-port 256x32 SRAM with its BIST input mux and read register.
+module ats_sram_sp256x32 (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // FUNCTIONAL PORT
+  // Driven straight from the parent's registers.
+  input  logic               ce,
+  input  logic               we,
+  input  logic [7:0]         addr,
+  input  logic [31:0]        wd,
+  output logic [31:0]        rd,
+
+  // BIST COMMAND
+  input  logic               bist_en,            // mux select, from the partition's input register
+  input  logic               bist_ce_next,
+  input  logic               bist_we_next,
+  input  logic [7:0]         bist_addr_next,
+  input  logic               bist_data_next      // background bit, written to every bit
+);
+
+  logic               bist_ce;
+  logic               bist_we;
+  logic [7:0]         bist_addr;
+  logic               bist_data;
+  logic               ram_ce;
+  logic               ram_we;
+  logic [7:0]         ram_addr;
+  logic [31:0]        ram_wd;
+  logic [31:0]        ram_rd;
+
+  // BIST REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_ce <= 1'b0;
+    end else begin
+      bist_ce <= bist_ce_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_we   <= bist_we_next;
+    bist_addr <= bist_addr_next;
+    bist_data <= bist_data_next;
+  end
+
+  // BIST MUX
+  assign ram_ce   = bist_en ? bist_ce : ce;
+  assign ram_we   = bist_en ? bist_we : we;
+  assign ram_addr = bist_en ? bist_addr : addr;
+  assign ram_wd   = bist_en ? {32{bist_data}} : wd;
+
+  fakeram7_256x32 u_ram (
+    .clk     (clk),
+    .ce_in   (ram_ce),
+    .we_in   (ram_we),
+    .addr_in (ram_addr),
+    .wd_in   (ram_wd),
+    .rd_out  (ram_rd)
+  );
+
+  // READ REGISTER
+  always_ff @(posedge clk) begin
+    rd <= ram_rd;
+  end
+
+endmodule

@@ -1,0 +1,406 @@
+// Template cost predictor: template residual, three 1-D transforms and sums of magnitudes.
+module ats_template_cost
+  import ats_pkg::*;
+  import ats_kernel_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // UNIT SET-UP
+  input  logic                        unit_valid,      // a descriptor was taken, the buffer refills
+  input  logic                        unit_size,       // 1 = 16x16
+  input  logic                        unit_half,       // x[0], which half of the above word an 8x8 unit uses
+  input  logic                        tpl_valid,
+  input  logic [PRED_DATA_W-1:0]      tpl_data,
+
+  // STORE READS
+  output logic                        above_req,
+  input  logic                        above_grant,
+  input  logic [3:0][159:0]           above_rd,
+  input  logic                        left_go,         // the unit before has written back
+  output logic                        left_req,
+  output logic [1:0]                  left_step,
+  input  logic [3:0][39:0]            left_rd,
+
+  // SHARED MULTIPLIERS
+  input  logic                        mul_free,        // no level stream or row pass this cycle
+  output logic                        request,
+  output logic signed [10:0]          request_sample [2][16],
+  output logic signed [7:0]           request_coef [2][16],
+  input  logic signed [26:0]          sum [8],
+
+  // COSTS
+  output logic                        cost_valid,
+  output logic [2:0][TCOST_W-1:0]     h_cost,
+  output logic [2:0][TCOST_W-1:0]     v_cost
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    FILL,
+    ABOVE_READ,
+    ABOVE_WAIT,
+    ABOVE_READY,
+    ABOVE_RUN,
+    LEFT_WAIT,
+    LEFT_READ,
+    LEFT_LOAD,
+    LEFT_READY,
+    LEFT_RUN,
+    DRAIN
+  } state_t;
+
+  state_t state;
+
+  // TEMPLATE PREDICTION BUFFER
+  // Beats shift down from the top, so after 2S beats beat 0 sits in entry 0.
+  // An 8x8 unit enters at entry 15.
+  logic                   buffer_clk;
+  logic [PRED_DATA_W-1:0] buffer [32];
+  logic [5:0]             beat_count;
+  logic                   buffer_full;
+
+  ats_clock_gate u_buffer_gate (
+    .clk       (clk),
+    .enable    (tpl_valid),
+    .scan_en   (scan_en),
+    .gated_clk (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    for (int entry = 0; entry < 31; entry++) begin
+      buffer[entry] <= buffer[entry + 1];
+    end
+    buffer[31] <= tpl_data;
+    if (!unit_size) begin
+      buffer[15] <= tpl_data;
+    end
+  end
+
+  assign buffer_full = unit_size ? (beat_count == 6'd32) : (beat_count == 6'd16);
+
+  function automatic logic [SAMPLE_W-1:0] sample(input logic [PRED_DATA_W-1:0] beat, input int index);
+    return beat[SAMPLE_W * index +: SAMPLE_W];
+  endfunction
+
+  // SEQUENCE
+  logic [3:0] k;
+  logic       half;                                     // vectors 0 and 1, then 2 and 3
+  logic [1:0] step;
+  logic [2:0] above_pending;
+  logic [2:0] left_pending;
+  logic [1:0] left_pending_step [3];
+  logic       load_above;
+  logic       load_left;
+  logic [1:0] load_step;
+  logic [3:0] last_k;
+  logic [1:0] last_step;
+  logic       run;
+  logic       run_side;                                 // 0 above, 1 left
+  logic       left_done;
+
+  assign last_k    = unit_size ? 4'd15 : 4'd7;
+  assign last_step = unit_size ? 2'd3 : 2'd1;
+  assign load_above = above_pending[2];
+  assign load_left  = left_pending[2];
+  assign load_step  = left_pending_step[2];
+
+  assign above_req = (state == ABOVE_READ);
+  assign left_req  = (state == LEFT_READ);
+  assign left_step = step;
+  // A run gives way to the level stream of the unit in flight and starts
+  // again once the row pass is over.
+  assign run       = ((state == ABOVE_RUN) || (state == LEFT_RUN)) && mul_free;
+  assign run_side  = (state == LEFT_RUN);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      beat_count <= '0;
+      k          <= '0;
+      step       <= '0;
+    end else if (unit_valid) begin
+      state      <= FILL;
+      beat_count <= {5'd0, tpl_valid};
+    end else begin
+      case (state)
+        FILL: begin
+          if (tpl_valid) begin
+            beat_count <= beat_count + 6'd1;
+          end
+          if (buffer_full) begin
+            state <= ABOVE_READ;
+          end
+        end
+        ABOVE_READ: begin
+          if (above_grant) begin
+            state <= ABOVE_WAIT;
+          end
+        end
+        ABOVE_WAIT: begin
+          if (load_above) begin
+            state <= ABOVE_RUN;
+            k     <= '0;
+            half  <= 1'b0;
+          end
+        end
+        ABOVE_READY: begin
+          state <= ABOVE_RUN;
+          k     <= '0;
+          half  <= 1'b0;
+        end
+        ABOVE_RUN: begin
+          if (!mul_free) begin
+            state <= ABOVE_READY;
+          end else begin
+            k <= k + 4'd1;
+            if (k == last_k) begin
+              k    <= '0;
+              half <= 1'b1;
+              if (half) begin
+                state <= LEFT_WAIT;
+              end
+            end
+          end
+        end
+        LEFT_WAIT: begin
+          if (left_go) begin
+            state <= LEFT_READ;
+            step  <= '0;
+          end
+        end
+        LEFT_READ: begin
+          step <= step + 2'd1;
+          if (step == last_step) begin
+            state <= LEFT_LOAD;
+          end
+        end
+        LEFT_LOAD: begin
+          if (load_left && load_step == last_step) begin
+            state <= LEFT_RUN;
+            k     <= '0;
+            half  <= 1'b0;
+          end
+        end
+        LEFT_READY: begin
+          state <= LEFT_RUN;
+          k     <= '0;
+          half  <= 1'b0;
+        end
+        LEFT_RUN: begin
+          if (!mul_free) begin
+            state <= LEFT_READY;
+          end else begin
+            k <= k + 4'd1;
+            if (k == last_k) begin
+              k    <= '0;
+              half <= 1'b1;
+              if (half) begin
+                state <= DRAIN;
+              end
+            end
+          end
+        end
+        DRAIN: begin
+          if (left_done) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Read data reaches the read registers three cycles after the request is granted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_pending <= '0;
+      left_pending  <= '0;
+    end else begin
+      above_pending <= {above_pending[1:0], above_req && above_grant};
+      left_pending  <= {left_pending[1:0], left_req};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left_pending_step[0] <= step;
+    left_pending_step[1] <= left_pending_step[0];
+    left_pending_step[2] <= left_pending_step[1];
+  end
+
+  // OPERANDS
+  // Vector v is above row v or left column v; element n runs along it.
+  logic signed [RESID_W-1:0] operand [4][16];
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 4; v++) begin
+      for (int n = 0; n < 16; n++) begin
+        if (load_above) begin
+          if (!unit_size && n < 8) begin
+            operand[v][n] <= $signed({1'b0, above_rd[v][SAMPLE_W * (n + 8 * unit_half) +: SAMPLE_W]})
+                           - $signed({1'b0, sample(buffer[2 * v + n / 4], n % 4)});
+          end else begin
+            operand[v][n] <= $signed({1'b0, above_rd[v][SAMPLE_W * n +: SAMPLE_W]})
+                           - $signed({1'b0, sample(buffer[4 * v + n / 4], n % 4)});
+          end
+        end else if (load_left && load_step == 2'(n / 4)) begin
+          if (!unit_size && n < 8) begin
+            operand[v][n] <= $signed({1'b0, left_rd[v][SAMPLE_W * (n % 4) +: SAMPLE_W]})
+                           - $signed({1'b0, sample(buffer[8 + n], v)});
+          end else begin
+            operand[v][n] <= $signed({1'b0, left_rd[v][SAMPLE_W * (n % 4) +: SAMPLE_W]})
+                           - $signed({1'b0, sample(buffer[16 + n], v)});
+          end
+        end
+      end
+    end
+  end
+
+  // REQUESTS
+  // One frequency k a cycle for two vectors on the shared multipliers. DST-VII
+  // row k and DCT-VIII row S-1-k differ only in the sign of odd samples, so
+  // both come from the even and odd sums of the DST-VII products.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < 16; n++) begin
+        request_sample[s][n] = operand[2 * half + s][n];
+      end
+    end
+    for (int n = 0; n < 16; n++) begin
+      if (unit_size) begin
+        request_coef[0][n] = KERNEL16[0][k][n];
+        request_coef[1][n] = KERNEL16[1][k][n];
+      end else if (n < 8) begin
+        request_coef[0][n] = KERNEL8[0][k[2:0]][n];
+        request_coef[1][n] = KERNEL8[1][k[2:0]][n];
+      end else begin
+        request_coef[0][n] = '0;
+        request_coef[1][n] = '0;
+      end
+    end
+  end
+
+  assign request = run;
+
+  // The sums arrive three cycles after the request.
+  logic [2:0] s_valid;
+  logic [2:0] s_first;
+  logic [2:0] s_last;
+  logic [2:0] s_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_valid <= '0;
+    end else begin
+      s_valid <= {s_valid[1:0], run};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_first <= {s_first[1:0], (k == 4'd0) && !half};
+    s_last  <= {s_last[1:0], (k == last_k) && half};
+    s_side  <= {s_side[1:0], run_side};
+  end
+
+  // COEFFICIENTS
+  logic                     c_valid;
+  logic                     c_first;
+  logic                     c_last;
+  logic                     c_side;
+  logic signed [22:0]       coef [3][2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= s_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_first <= s_first[2];
+    c_last  <= s_last[2];
+    c_side  <= s_side[2];
+    for (int s = 0; s < 2; s++) begin
+      coef[0][s] <= 23'(sum[4 * s] + sum[4 * s + 1]);
+      coef[1][s] <= 23'(sum[4 * s + 2] + sum[4 * s + 3]);
+      coef[2][s] <= 23'(sum[4 * s + 2] - sum[4 * s + 3]);
+    end
+  end
+
+  // MAGNITUDES
+  logic                     a_valid;
+  logic                     a_first;
+  logic                     a_last;
+  logic                     a_side;
+  logic [15:0]              magnitude [3][2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_first <= c_first;
+    a_last  <= c_last;
+    a_side  <= c_side;
+    for (int t = 0; t < 3; t++) begin
+      for (int s = 0; s < 2; s++) begin
+        magnitude[t][s] <= 16'((coef[t][s][22] ? -coef[t][s] : coef[t][s]) >>> 5);
+      end
+    end
+  end
+
+  // PAIR SUMS
+  logic                     t_valid;
+  logic                     t_first;
+  logic                     t_last;
+  logic                     t_side;
+  logic [16:0]              total [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+    end else begin
+      t_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t_first <= a_first;
+    t_last  <= a_last;
+    t_side  <= a_side;
+    for (int t = 0; t < 3; t++) begin
+      total[t] <= 17'(magnitude[t][0]) + 17'(magnitude[t][1]);
+    end
+  end
+
+  // ACCUMULATION
+  always_ff @(posedge clk) begin
+    if (t_valid) begin
+      for (int t = 0; t < 3; t++) begin
+        if (t_side) begin
+          v_cost[t] <= t_first ? TCOST_W'(total[t]) : v_cost[t] + TCOST_W'(total[t]);
+        end else begin
+          h_cost[t] <= t_first ? TCOST_W'(total[t]) : h_cost[t] + TCOST_W'(total[t]);
+        end
+      end
+    end
+  end
+
+  assign left_done = t_valid && t_last && t_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cost_valid <= 1'b0;
+    end else begin
+      cost_valid <= left_done;
+    end
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+include = "signoff/ats_template.limits.toml"
+design = "designs/ats_template.json"
+patience = 2
+
+[files]
+synth = "build/ats_template/synth.v"
+def = "build/ats_template/final.def"
+gds = "build/ats_template/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ats_template.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ats_template.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ats_template.shift.sdc"]
+
+# MEMORIES, WITH OWN MODELS; THE OTHER LEVELS' MEMORIES SERVE THE TOP'S BENCH
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement; the RTL ties the scan outputs low"

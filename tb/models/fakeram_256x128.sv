@@ -1,0 +1,48 @@
+// Simulation model of the fakeram_256x128 macro: a write replaces the whole word.
+module fakeram_256x128 (
+  input  logic              clk,
+  input  logic              ce_in,
+  input  logic              we_in,
+  input  logic [7:0]        addr_in,
+  input  logic [127:0]       wd_in,
+  output logic [127:0]       rd_out
+);
+
+  logic [127:0] mem [256];
+
+  // FAULT INJECTION
+  // +stuck_macro=<instance path as %m prints it> +stuck_bit=B +stuck_value=V
+  // reads bit B of that instance as V, in every word or, with +stuck_addr=A,
+  // in word A only.
+  bit     stuck = 1'b0;
+  int     stuck_addr = -1;
+  int     stuck_bit = 0;
+  int     stuck_value = 0;
+  string  stuck_macro;
+
+  initial begin
+    if ($value$plusargs("stuck_macro=%s", stuck_macro)) begin
+      stuck = (stuck_macro == $sformatf("%m"));
+      void'($value$plusargs("stuck_addr=%d", stuck_addr));
+      void'($value$plusargs("stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("stuck_value=%d", stuck_value));
+      if (stuck) begin
+        $display("%m: bit %0d stuck at %0d", stuck_bit, stuck_value[0]);
+      end
+    end
+  end
+
+  // ACCESS
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (stuck && (stuck_addr < 0 || stuck_addr == int'(addr_in))) begin
+        rd_out[stuck_bit] <= stuck_value[0];
+      end
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
