@@ -104,7 +104,7 @@ module ats_template
 
   // DESCRIBED UNIT
   // The unit whose template prediction is in the buffer. Its costs may be
-  // ready before tpl_start; the pairings leave once both have happened.
+  // ready before tpl_start, and the pairings leave once both have happened.
   logic            desc_size;
   logic [8:0]      desc_x;
   logic [3:0]      desc_y;
@@ -166,9 +166,9 @@ module ats_template
   end
 
   // SHARED MULTIPLIERS
-  // The column pass, the row pass and the cost predictor take turns: the
-  // inverse transform owns them from a unit's first level beat to the end of
-  // its row pass, and the cost predictor waits meanwhile.
+  // The column pass, the row pass and the cost predictor take turns. The
+  // inverse transform owns the multipliers from a unit's first level beat to
+  // the end of its row pass, and the cost predictor waits meanwhile.
   logic               inverse_busy;
   logic               column_valid;
   logic signed [15:0] column_level [4];
@@ -217,29 +217,29 @@ module ats_template
   assign cost_size = desc_valid_q ? desc_q[DESC_SIZE_BIT] : desc_size;
 
   ats_template_cost u_cost (
-    .clk         (clk),
-    .rst_n       (rst_n_q),
-    .scan_en     (scan_en),
-    .unit_valid  (desc_valid_q),
-    .unit_size   (cost_size),
-    .unit_half   (desc_x[0]),
-    .tpl_valid   (tpl_valid_q),
-    .tpl_data    (tpl_data_q),
-    .above_req   (above_req),
-    .above_grant (above_grant),
-    .above_rd    (above_rd),
-    .left_go     (left_go),
-    .left_req    (left_req),
-    .left_step   (left_step),
-    .left_rd     (left_rd),
+    .clk            (clk),
+    .rst_n          (rst_n_q),
+    .scan_en        (scan_en),
+    .unit_valid     (desc_valid_q),
+    .unit_size      (cost_size),
+    .unit_half      (desc_x[0]),
+    .tpl_valid      (tpl_valid_q),
+    .tpl_data       (tpl_data_q),
+    .above_req      (above_req),
+    .above_grant    (above_grant),
+    .above_rd       (above_rd),
+    .left_go        (left_go),
+    .left_req       (left_req),
+    .left_step      (left_step),
+    .left_rd        (left_rd),
     .mul_free       (!inverse_busy),
     .request        (cost_request),
     .request_sample (cost_sample),
     .request_coef   (cost_coef),
     .sum            (sum),
-    .cost_valid  (cost_valid),
-    .h_cost      (h_cost),
-    .v_cost      (v_cost)
+    .cost_valid     (cost_valid),
+    .h_cost         (h_cost),
+    .v_cost         (v_cost)
   );
 
   // RANKER
@@ -278,18 +278,18 @@ module ats_template
   logic [PRED_DATA_W-1:0] rec_data;
 
   ats_template_inverse u_inverse (
-    .clk        (clk),
-    .rst_n      (rst_n_q),
-    .scan_en    (scan_en),
-    .unit_start (unit_start),
-    .unit_size  (unit_size),
-    .unit_qp    (unit_qp),
-    .pred_valid (pred_valid_q),
-    .pred_size  (start_q ? desc_size : unit_size),
-    .pred_data  (pred_data_q),
-    .lvl_valid  (lvl_valid_q),
-    .lvl_pair   (lvl_pair_q),
-    .lvl_data   (lvl_data_q),
+    .clk          (clk),
+    .rst_n        (rst_n_q),
+    .scan_en      (scan_en),
+    .unit_start   (unit_start),
+    .unit_size    (unit_size),
+    .unit_qp      (unit_qp),
+    .pred_valid   (pred_valid_q),
+    .pred_size    (start_q ? desc_size : unit_size),
+    .pred_data    (pred_data_q),
+    .lvl_valid    (lvl_valid_q),
+    .lvl_pair     (lvl_pair_q),
+    .lvl_data     (lvl_data_q),
     .busy         (inverse_busy),
     .column_valid (column_valid),
     .column_level (column_level),
@@ -299,9 +299,9 @@ module ats_template
     .row_coef     (row_coef),
     .product      (product),
     .sum          (sum),
-    .rec_valid  (rec_valid),
-    .rec_index  (rec_index),
-    .rec_data   (rec_data)
+    .rec_valid    (rec_valid),
+    .rec_index    (rec_index),
+    .rec_data     (rec_data)
   );
 
   // STORE
@@ -364,7 +364,7 @@ module ats_template
   end
 
   // SCAN
-  // The chains are stitched after placement; until then each output is a
+  // The chains are stitched after placement. Until then each output is a
   // lockup latch holding 0.
   for (genvar chain = 0; chain < 32; chain++) begin : g_scan
     ats_lockup u_lockup (

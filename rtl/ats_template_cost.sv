@@ -231,29 +231,49 @@ module ats_template_cost
   end
 
   // OPERANDS
-  // Vector v is above row v or left column v; element n runs along it.
+  // Vector v is above row v or left column v, and element n runs along it. The
+  // above rows load in one cycle, the left columns four elements a cycle,
+  // so each group of four elements has its own clock gate.
   logic signed [RESID_W-1:0] operand [4][16];
 
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < 4; v++) begin
-      for (int n = 0; n < 16; n++) begin
-        if (load_above) begin
-          if (!unit_size && n < 8) begin
-            operand[v][n] <= $signed({1'b0, above_rd[v][SAMPLE_W * (n + 8 * unit_half) +: SAMPLE_W]})
-                           - $signed({1'b0, sample(buffer[2 * v + n / 4], n % 4)});
+  for (genvar group = 0; group < 4; group++) begin : g_operand
+    logic                      group_clk;
+    logic signed [RESID_W-1:0] element [4][4];          // vector, element 4*group+j
+
+    ats_clock_gate u_operand_gate (
+      .clk       (clk),
+      .enable    (load_above || (load_left && load_step == 2'(group))),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int v = 0; v < 4; v++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (load_above) begin
+            if (!unit_size && group < 2) begin
+              element[v][j] <= $signed({1'b0, above_rd[v][SAMPLE_W * (4 * group + j + 8 * unit_half) +: SAMPLE_W]})
+                             - $signed({1'b0, sample(buffer[2 * v + group], j)});
+            end else begin
+              element[v][j] <= $signed({1'b0, above_rd[v][SAMPLE_W * (4 * group + j) +: SAMPLE_W]})
+                             - $signed({1'b0, sample(buffer[4 * v + group], j)});
+            end
           end else begin
-            operand[v][n] <= $signed({1'b0, above_rd[v][SAMPLE_W * n +: SAMPLE_W]})
-                           - $signed({1'b0, sample(buffer[4 * v + n / 4], n % 4)});
-          end
-        end else if (load_left && load_step == 2'(n / 4)) begin
-          if (!unit_size && n < 8) begin
-            operand[v][n] <= $signed({1'b0, left_rd[v][SAMPLE_W * (n % 4) +: SAMPLE_W]})
-                           - $signed({1'b0, sample(buffer[8 + n], v)});
-          end else begin
-            operand[v][n] <= $signed({1'b0, left_rd[v][SAMPLE_W * (n % 4) +: SAMPLE_W]})
-                           - $signed({1'b0, sample(buffer[16 + n], v)});
+            if (!unit_size && group < 2) begin
+              element[v][j] <= $signed({1'b0, left_rd[v][SAMPLE_W * j +: SAMPLE_W]})
+                             - $signed({1'b0, sample(buffer[8 + 4 * group + j], v)});
+            end else begin
+              element[v][j] <= $signed({1'b0, left_rd[v][SAMPLE_W * j +: SAMPLE_W]})
+                             - $signed({1'b0, sample(buffer[16 + 4 * group + j], v)});
+            end
           end
         end
+      end
+    end
+
+    for (genvar v = 0; v < 4; v++) begin : g_vector
+      for (genvar j = 0; j < 4; j++) begin : g_element
+        assign operand[v][4 * group + j] = element[v][j];
       end
     end
   end
@@ -262,10 +282,12 @@ module ats_template_cost
   // One frequency k a cycle for two vectors on the shared multipliers. DST-VII
   // row k and DCT-VIII row S-1-k differ only in the sign of odd samples, so
   // both come from the even and odd sums of the DST-VII products.
+  // Samples beyond an 8x8 unit are zero, so that stale or unknown values
+  // never reach the multipliers.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int n = 0; n < 16; n++) begin
-        request_sample[s][n] = operand[2 * half + s][n];
+        request_sample[s][n] = (unit_size || n < 8) ? operand[2 * half + s][n] : '0;
       end
     end
     for (int n = 0; n < 16; n++) begin

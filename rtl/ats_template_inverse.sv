@@ -272,8 +272,8 @@ module ats_template_inverse
   end
 
   // ROW PASS SEQUENCE
-  // Rows 0 to S-5 give their right four columns, one beat each; rows S-4 to
-  // S-1 give S/4 beats of four columns. This is the prediction edge order.
+  // Rows 0 to S-5 give their right four columns, one beat each, and rows S-4
+  // to S-1 give S/4 beats of four columns. This is the prediction edge order.
   logic       pass_active;
   logic [4:0] pass_index;
   logic [3:0] pass_row;
@@ -335,6 +335,7 @@ module ats_template_inverse
   assign busy = lvl_valid || stream_open;
 
   // ROW OPERANDS
+  // Columns beyond an 8x8 unit are zero, as their sums are never written.
   logic signed [19:0] row_rounded [16];
 
   assign row_valid = pass_active;
@@ -342,7 +343,9 @@ module ats_template_inverse
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       row_rounded[k] = column_sum[pass_row][k][ACC_W-1:7];
-      if (row_rounded[k] > 20'sd32767) begin
+      if (!unit_size && k >= 8) begin
+        row_sample[k] = '0;
+      end else if (row_rounded[k] > 20'sd32767) begin
         row_sample[k] = 16'sh7fff;
       end else if (row_rounded[k] < -20'sd32768) begin
         row_sample[k] = 16'sh8000;

@@ -45,8 +45,8 @@ module ats_template_store
   // VALID BITS
   // One bit per 8 columns of the above rows and per 8 rows of the left
   // columns. They clear while bist_en is high, so the store is empty once
-  // BIST ends.
-  // The above lookup takes two cycles: a 32-bit slice, then the unit's bits.
+  // BIST ends. The above lookup takes two cycles, a 32-bit slice first and
+  // then the unit's bits.
   logic [479:0] above_valid;
   logic [15:0]  left_valid;
   logic [31:0]  above_slice;
@@ -67,8 +67,8 @@ module ats_template_store
 
   // WRITE-BACK BEATS
   // Beat i < S-4 is row i, columns S-4 to S-1, for the left columns. Later
-  // beats are the bottom rows, S/4 beats each, for the above rows; the last
-  // beat of each also ends a left word.
+  // beats carry the bottom rows, S/4 beats each, for the above rows, and the
+  // last beat of each row also ends a left word.
   logic       rec_bottom;
   logic [4:0] rec_offset;
   logic [1:0] rec_row;                                  // above row a

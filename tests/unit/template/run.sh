@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${TEMPLATE_BUILD:-$root/build/template}
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$work"
 
 python3 "$root/tests/unit/template/gen_vectors.py" "$work/vectors" --seed "${SEED:-1}"
@@ -31,9 +31,9 @@ sim +vectors="$work/vectors" +bist_only \
   +stuck_macro=tb_template.dut.u_store.g_above[2].u_narrow.u_ram +stuck_bit=17 +stuck_value=1 \
   +stuck_index=6 | grep -v "^- " || status=1
 
-echo "== BIST, left column 1 bit 45 stuck at 0"
+echo "== BIST, left column 1 word 17 bit 45 stuck at 0"
 sim +vectors="$work/vectors" +bist_only \
-  +stuck_macro=tb_template.dut.u_store.g_left[1].u_column.u_ram +stuck_bit=45 +stuck_value=0 \
+  +stuck_macro=tb_template.dut.u_store.g_left[1].u_column.u_ram +stuck_addr=17 +stuck_bit=45 +stuck_value=0 \
   +stuck_index=9 | grep -v "^- " || status=1
 
 # The checks must fail on wrong expectations.

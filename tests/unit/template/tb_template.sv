@@ -249,7 +249,7 @@ module tb_template;
       if (cycle - last_done_cycle > done_to_cand_max[index]) done_to_cand_max[index] = cycle - last_done_cycle;
     end
 
-    // The lanes take about 170 cycles; a shorter wait keeps the run short
+    // The lanes take about 170 cycles. A shorter wait keeps the run short
     // and still overlaps the next unit's set-up with this unit's loop.
     repeat ($urandom_range(0, 3) == 0 ? $urandom_range(100, 200) : $urandom_range(2, 30)) @(negedge clk);
     while (pred_sent == preds) begin
@@ -371,6 +371,7 @@ module tb_template;
   // BIST
   int stuck_index = -1;                                 // fail bit of the faulty macro
   int stuck_value = 0;
+  int stuck_addr = -1;
   int first_fail_read = -1;
 
   task automatic bist_op(int group, bit write, int addr, bit data);
@@ -380,7 +381,7 @@ module tb_template;
     bist_addr  = 8'(addr);
     bist_data  = data;
     if (!write && first_fail_read < 0 && stuck_index >= 0 && data != stuck_value[0]
-        && (stuck_index >= 8) == (group == BIST_GROUP_32)) begin
+        && (stuck_index >= 8) == (group == BIST_GROUP_32) && (stuck_addr < 0 || stuck_addr == addr)) begin
       first_fail_read = cycle;
     end
     @(negedge clk);
@@ -451,6 +452,7 @@ module tb_template;
     load_vectors();
     void'($value$plusargs("stuck_index=%d", stuck_index));
     void'($value$plusargs("stuck_value=%d", stuck_value));
+    void'($value$plusargs("stuck_addr=%d", stuck_addr));
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
