@@ -85,7 +85,9 @@
     "fakeram7_256x32",
     "fakeram_32x46",
     "fakeregfile_64x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "ats_lane",
+    "ats_template"
   ],
   "platform": "asap7",
   "flow": {

@@ -16,6 +16,10 @@ name = "bist"
 sdc = ["constraints/ats_template.bist.sdc"]
 
 [[mode]]
+name = "select"
+sdc = ["constraints/ats_template.select.sdc"]
+
+[[mode]]
 name = "shift"
 sdc = ["constraints/ats_template.shift.sdc"]
 
@@ -48,3 +52,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement; the RTL ties the scan outputs low"
+
+# CLOCK OF THE SELECT MODE, AS IN FUNC
+[[timing.clock]]
+name = "clk"
+modes = ["select"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+# PORTS
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 80]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+input_pct = [0, 65]
+output_pct = [0, 65]

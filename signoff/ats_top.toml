@@ -16,6 +16,10 @@ name = "bist"
 sdc = ["constraints/ats_top.bist.sdc"]
 
 [[mode]]
+name = "select"
+sdc = ["constraints/ats_top.select.sdc"]
+
+[[mode]]
 name = "shift"
 sdc = ["constraints/ats_top.shift.sdc"]
 
@@ -41,6 +45,14 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# HARDENED PARTITIONS
+
+[[macro]]
+name = "ats_lane"
+
+[[macro]]
+name = "ats_template"
+
 # SCAN
 
 [[inserted]]
@@ -48,3 +60,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement; the RTL ties the scan outputs low"
+
+# CLOCK OF THE SELECT MODE, AS IN FUNC
+[[timing.clock]]
+name = "clk"
+modes = ["select"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["select"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.021]
+
+# PORTS IN THE SELECT AND SHIFT MODES, AS IN FUNC
+[[timing.port]]
+name = "ip_*"
+modes = ["select", "shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "ec_*"
+modes = ["select", "shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["select", "shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

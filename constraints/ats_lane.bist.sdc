@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] registers.tcl]
+
+# CLOCK
+create_clock -name clk -period 709 [get_ports clk]
+
+# MODE
+# Memory BIST at full rate, with scan shift off.
+set_case_analysis 0 [get_ports scan_en]
+# The select register holds 1 while BIST runs, so every SRAM takes the BIST command.
+hold_register bist_en_q 1
+
+source [file join [file dirname [info script]] ats_lane.common.tcl]
+
+# SCAN
+# The chains shift only in the shift mode, so their ports carry nothing here.
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs

@@ -1,0 +1,42 @@
+# CLOCK
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, which every corner reads.
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram_32x46}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Every input and output is registered at its pin. Inputs arrive by 65% of
+# the period and outputs leave by 35%, and the top's wire takes the rest.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set period [get_property [get_clocks clk] period]
+set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_outputs [get_ports scan_out*]
+set data_inputs [delete_from_list [all_inputs -no_clocks] $scan_inputs]
+set data_outputs [delete_from_list [all_outputs] $scan_outputs]
+
+set_input_delay {*}$outside -max [expr {0.65 * $period}] $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max [expr {0.65 * $period}] $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# SCAN
+# A segment ends in a lockup latch that opens at half period, so the link to
+# the next segment leaves by 70% and arrives by 80%.
+set_input_delay {*}$outside -max [expr {0.80 * $period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {0.30 * $period}] $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] registers.tcl]
+
+# CLOCKS
+create_clock -name clk -period 709 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+
+# MODE
+# Functional mode: the register port runs on reg_clk, and scan shift is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+# Outside BIST the select register holds 0, so every SRAM takes its functional inputs.
+hold_register u_bist.bist_en 0
+
+source [file join [file dirname [info script]] ats_top.common.tcl]
+
+# SCAN
+# The chains shift only in the shift mode, so the scan ports and the links
+# between the partitions' segments carry nothing here.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+set_false_path -to [get_pins {u_lane*/scan_in* u_template/scan_in*}]

@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] registers.tcl]
+
+# CLOCKS
+create_clock -name clk -period 709 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+
+# MODE
+# Entry to and exit from BIST at full rate: the register port runs on
+# reg_clk, scan shift is off and the BIST select is free.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ats_top.common.tcl]
+
+# BIST SELECT
+# After every change of the select, the BIST controller keeps every SRAM
+# enable low for BIST_SETTLE (10) cycles, so the select's fan-out to the
+# SRAM pins has ten cycles. Hold stays at the launching edge.
+set select [register_cells u_bist.bist_en]
+set_multicycle_path -setup 10 -from $select -to [sram_inputs]
+set_multicycle_path -hold 9 -from $select -to [sram_inputs]
+
+# SCAN
+# The chains shift only in the shift mode, so the scan ports and the links
+# between the partitions' segments carry nothing here.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+set_false_path -to [get_pins {u_lane*/scan_in* u_template/scan_in*}]
