@@ -1,0 +1,2 @@
+set core_utilization 0.62
+set signal_layers    M2-M5
