@@ -163,8 +163,10 @@ not landed yet says so.
        the functional SRAM enables and every ready inactive for 10 cycles,
        and the select paths are held to that interval by a multicycle
        constraint with a testbench assertion.
-     - constraints (multicycle in each level's ``bist`` mode); assertion
-       in the RTL (not written yet)
+     - ``select`` mode of every level's constraints (multicycle of 10 from
+       the select registers to the SRAM pins); the settling assertion in
+       every SRAM wrapper, run by every bench run and seen to fail with a
+       2-cycle settle (``tests/faults/short_select_settle.patch``)
    * - R18
      - After a ``clk`` reset in mid-picture the descriptors still mark
        neighbours available, and one store-wide empty flag, cleared by the

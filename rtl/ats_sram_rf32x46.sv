@@ -118,4 +118,20 @@ module ats_sram_rf32x46 (
     expect_d2 <= expect_d1;
   end
 
+  // SELECT SETTLING
+  // The select paths are timed as a ten-cycle multicycle, so the macro must
+  // see no access in the nine cycles after the select changes.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((bist_sel_q != $past(bist_sel_q, 1))
+     || ($past(bist_sel_q, 1) != $past(bist_sel_q, 2))
+     || ($past(bist_sel_q, 2) != $past(bist_sel_q, 3))
+     || ($past(bist_sel_q, 3) != $past(bist_sel_q, 4))
+     || ($past(bist_sel_q, 4) != $past(bist_sel_q, 5))
+     || ($past(bist_sel_q, 5) != $past(bist_sel_q, 6))
+     || ($past(bist_sel_q, 6) != $past(bist_sel_q, 7))
+     || ($past(bist_sel_q, 7) != $past(bist_sel_q, 8))
+     || ($past(bist_sel_q, 8) != $past(bist_sel_q, 9)))
+    |-> (!macro_ren && !macro_wen))
+    else $error("macro access while the BIST select settles");
+
 endmodule

@@ -64,4 +64,20 @@ module ats_sram_sp256x128 (
     rd <= ram_rd;
   end
 
+  // SELECT SETTLING
+  // The select paths are timed as a ten-cycle multicycle, so the macro must
+  // see no access in the nine cycles after the select changes.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((bist_en != $past(bist_en, 1))
+     || ($past(bist_en, 1) != $past(bist_en, 2))
+     || ($past(bist_en, 2) != $past(bist_en, 3))
+     || ($past(bist_en, 3) != $past(bist_en, 4))
+     || ($past(bist_en, 4) != $past(bist_en, 5))
+     || ($past(bist_en, 5) != $past(bist_en, 6))
+     || ($past(bist_en, 6) != $past(bist_en, 7))
+     || ($past(bist_en, 7) != $past(bist_en, 8))
+     || ($past(bist_en, 8) != $past(bist_en, 9)))
+    |-> (!ram_ce))
+    else $error("macro access while the BIST select settles");
+
 endmodule

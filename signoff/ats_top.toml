@@ -102,3 +102,8 @@ output_pct = [0, 20]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/short_select_settle.patch"
+fails = "bench"
