@@ -64,7 +64,7 @@ module ats_top
   logic        request;
   logic        request_we;
   logic [7:0]  request_addr;
-  logic [31:0] request_wdata;
+  logic [15:0] request_wdata;
   logic        back_ack;
   logic [31:0] back_rdata;
   logic        back_alive;

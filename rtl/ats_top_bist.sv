@@ -49,15 +49,15 @@ module ats_top_bist
     PHASE_SETTLE_OUT
   } phase_t;
 
-  phase_t     phase;
-  logic [3:0] wait_count;
-  logic [1:0] group;
-  logic [2:0] element;
-  logic       second;                          // the write of a read-write pair
-  logic [7:0] address;
-  logic [7:0] last_address;
-  logic [31:0] run_cycles;
-  logic [MACRO_COUNT-1:0] fail_aligned;          // every macro's fail bit, aligned to one address tap
+  phase_t                 phase;
+  logic [3:0]             wait_count;
+  logic [1:0]             group;
+  logic [2:0]             element;
+  logic                   second;         // the write of a read-write pair
+  logic [7:0]             address;
+  logic [7:0]             last_address;
+  logic [31:0]            run_cycles;
+  logic [MACRO_COUNT-1:0] fail_aligned;   // every macro's fail bit, aligned to one address tap
 
   // MARCH C- SEQUENCE
   // Elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0.
@@ -113,6 +113,7 @@ module ats_top_bist
             done       <= 1'b0;
             failed     <= 1'b0;
             refused    <= 1'b0;
+            fail_bits  <= '0;
             run_cycles <= '0;
           end else begin
             phase   <= PHASE_IDLE;

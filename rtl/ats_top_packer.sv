@@ -57,6 +57,8 @@ module ats_top_packer
   end
 
   // ISSUE
+  // Reads stop from the first cost of a unit until its stream has reached the
+  // template, so no answer can land inside a lane's level stream.
   logic             pack_bank;
   logic [5:0]       pack_beat;
   logic             block_q;

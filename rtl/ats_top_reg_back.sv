@@ -9,7 +9,7 @@ module ats_top_reg_back
   input  logic                request,
   input  logic                request_we,
   input  logic [7:0]          request_addr,
-  input  logic [31:0]         request_wdata,
+  input  logic [15:0]         request_wdata,
   output logic                back_ack,
   output logic [31:0]         back_rdata,
   output logic                back_alive,
@@ -54,7 +54,7 @@ module ats_top_reg_back
   logic        taken;
   logic        access_we;
   logic [7:0]  access_addr;
-  logic [31:0] access_wdata;
+  logic [15:0] access_wdata;
   logic        take;
 
   assign take = request_sync & ~back_ack & ~taken;
@@ -107,7 +107,7 @@ module ats_top_reg_back
       if (write && access_addr == REG_CONTROL)
         cfg_hold <= access_wdata[0];
       if (write && access_addr == REG_QP)
-        cfg_qp <= (access_wdata > 32'd51) ? 6'd51 : access_wdata[5:0];
+        cfg_qp <= (access_wdata[5:0] > 6'd51) ? 6'd51 : access_wdata[5:0];
       if (write && access_addr == REG_LAMBDA)
         cfg_lambda <= access_wdata[15:0];
       if (unit_clear)

@@ -15,7 +15,7 @@ module ats_top_reg_front (
   output logic        request,           // level, held until the clk side acknowledges
   output logic        request_we,
   output logic [7:0]  request_addr,
-  output logic [31:0] request_wdata,
+  output logic [15:0] request_wdata,     // no register is wider
 
   // FROM THE CLK SIDE
   input  logic        back_ack,
@@ -45,16 +45,26 @@ module ats_top_reg_front (
 
   // HANDSHAKE
   // A new access is forwarded only once the clk side acknowledge is seen low.
-  // The clk side answers a withdrawn request within a few clk cycles, far less
-  // than one reg_clk cycle, so no late acknowledge can follow that check.
-  logic served;
-  logic forward;
-  logic complete;
-  logic served_next;
+  // After a reset the clk side can still take the request that the reset
+  // withdrew and pulse its acknowledge, so forwarding also waits until such
+  // a pulse has passed the synchronizer. Six cycles cover a clk no slower
+  // than reg_clk.
+  logic       served;
+  logic       forward;
+  logic       complete;
+  logic       served_next;
+  logic [2:0] settle;
 
-  assign forward     = reg_req & ~request & ~served & ~ack_sync;
+  assign forward     = reg_req & ~request & ~served & ~ack_sync & (settle == 3'd0);
   assign complete    = request & ack_sync;
   assign served_next = (served | complete) & reg_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      settle <= 3'd6;
+    else if (settle != 3'd0)
+      settle <= settle - 3'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,7 +89,7 @@ module ats_top_reg_front (
     if (forward) begin
       request_we    <= reg_we;
       request_addr  <= reg_addr;
-      request_wdata <= reg_wdata;
+      request_wdata <= reg_wdata[15:0];
     end
   end
 

@@ -25,7 +25,7 @@ module fakeregfile_32x46 (
   int       stuck_bit;
   bit       stuck_value;
   int       stuck_after;
-  int       reads;
+  int       reads = 0;
   string    stuck_name;
   int       plus_value;
 
@@ -35,7 +35,6 @@ module fakeregfile_32x46 (
     stuck_bit    = STUCK_BIT;
     stuck_value  = STUCK_VALUE;
     stuck_after  = 0;
-    reads        = 0;
     if ($value$plusargs("stuck_macro=%s", stuck_name)) begin
       if (stuck_name == $sformatf("%m")) begin
         stuck_enable = 1'b1;

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds the top's unit testbench with the partition stand-ins and runs every test.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -7,7 +6,7 @@ work=${BUILD_DIR:-$root/build/top/unit}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   --top-module tb_top --Mdir "$work/obj" -o tb_top \
   "$root/rtl/ats_pkg.sv" "$here/standin_pkg.sv" \
   "$root/rtl/ats_sync.sv" "$root/rtl/ats_clock_mux.sv" \
@@ -41,6 +40,7 @@ run throughput         +test=throughput
 run hold               +test=hold +seed=6
 run stall              +test=stall +seed=7
 run register_reset     +test=register_reset
+run register_reset_slow_clk +test=register_reset +clk_period=5000
 run pipe_reset_short   +test=pipe_reset_short
 run pipe_reset_long    +test=pipe_reset_long
 run ack_reset          +test=ack_reset

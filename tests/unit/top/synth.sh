@@ -1,5 +1,4 @@
 #!/bin/sh
-# Synthesizes the top's own logic with Yosys, partitions and macros as black boxes, and counts ASAP7 cells.
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -19,7 +18,7 @@ cp "$lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "$work/SEQ.lib"
 
 cat > "$work/synth.ys" <<SCRIPT
 read_liberty -lib $work/SIMPLE.lib $work/AO.lib $work/OA.lib $work/INVBUF.lib $work/SEQ.lib $lib/fakeregfile_32x46.lib
-read_slang --top ats_top $root/rtl/ats_pkg.sv $root/rtl/ats_sync.sv $root/rtl/ats_clock_mux.sv $root/rtl/ats_sram_rf32x46.sv $(ls "$root"/rtl/ats_top*.sv | tr '\n' ' ') $work/ats_lane.stub.sv $work/ats_template.stub.sv
+read_slang --ignore-assertions --top ats_top $root/rtl/ats_pkg.sv $root/rtl/ats_sync.sv $root/rtl/ats_clock_mux.sv $root/rtl/ats_sram_rf32x46.sv $(ls "$root"/rtl/ats_top*.sv | tr '\n' ' ') $work/ats_lane.stub.sv $work/ats_template.stub.sv
 hierarchy -top ats_top
 
 synth -top ats_top -flatten

@@ -447,6 +447,16 @@ module tb_top;
       fail("reg_ack high while the register port is in reset");
   end
 
+  logic watch_quiet = 1'b0;
+  int   quiet_run;
+  int   longest_quiet;
+
+  always @(posedge clk) begin
+    quiet_run <= (watch_quiet && readies == '0) ? quiet_run + 1 : 0;
+    if (quiet_run > longest_quiet)
+      longest_quiet <= quiet_run;
+  end
+
   // HELPERS
   task automatic clocks(input int n);
     repeat (n) @(posedge clk);
@@ -483,8 +493,7 @@ module tb_top;
       fail($sformatf("%0d of %0d units left after %0d cycles", units_out, units, limit));
   endtask
 
-  task automatic check_template_records(input int from_unit);
-    int index;
+  task automatic check_template_records();
     if (dut.u_template.seen_desc.size() != expect_desc.size())
       fail($sformatf("template saw %0d descriptors, expected %0d", dut.u_template.seen_desc.size(), expect_desc.size()));
     for (int i = 0; i < expect_desc.size() && i < dut.u_template.seen_desc.size(); i++) begin
@@ -503,8 +512,6 @@ module tb_top;
   endtask
 
   task automatic run_units(input int count, input int size_mode, input int limit);
-    int first;
-    first = unit_limit;
     make_units(count, size_mode);
     unit_limit = unit_count;
     wait_drained(units_out + count, limit);
@@ -524,8 +531,6 @@ module tb_top;
 
   // TESTS
   task automatic test_registers();
-    logic [31:0] data;
-
     reg_expect(REG_ID, ATS_ID);
     reg_expect(REG_CONTROL, 32'd0);
     reg_expect(REG_QP, 32'd32);
@@ -550,6 +555,8 @@ module tb_top;
     reg_write(REG_QP, 32'd63);
     reg_expect(REG_QP, 32'd51);
     reg_write(REG_QP, 32'h100);
+    reg_expect(REG_QP, 32'd0);
+    reg_write(REG_QP, 32'h7F);
     reg_expect(REG_QP, 32'd51);
     reg_write(REG_QP, 32'd0);
     reg_expect(REG_QP, 32'd0);
@@ -573,8 +580,8 @@ module tb_top;
       reg_write(REG_LAMBDA, 32'(i * 977));
       reg_expect(REG_LAMBDA, 32'(i * 977));
     end
-    if (write_performs != 21 || read_performs != 35)
-      fail($sformatf("%0d writes and %0d reads performed, expected 21 and 35", write_performs, read_performs));
+    if (write_performs != 22 || read_performs != 36)
+      fail($sformatf("%0d writes and %0d reads performed, expected 22 and 36", write_performs, read_performs));
   endtask
 
   task automatic test_flow(input int count, input int size_mode);
@@ -584,7 +591,7 @@ module tb_top;
     reg_write(REG_QP, 32'($urandom_range(0, 51)));
     run_units(count, size_mode, (400 + 40 * gap_percent) * count + 2000);
     clocks(200);
-    check_template_records(0);
+    check_template_records();
     if (expect_beats.size() != 0)
       fail($sformatf("%0d expected beats never left", expect_beats.size()));
     reg_expect(REG_UNIT_COUNT, 32'(count));
@@ -632,7 +639,7 @@ module tb_top;
       fail($sformatf("%0d units left with %0d accepted", units_out, held_units));
     reg_write(REG_CONTROL, 32'd0);
     wait_drained(10, 6000);
-    check_template_records(0);
+    check_template_records();
   endtask
 
   task automatic test_stall();
@@ -645,7 +652,7 @@ module tb_top;
       fail($sformatf("%0d units started under a stalled entropy coder, expected 2", dut.u_template.starts));
     ready_percent = 100;
     wait_drained(6, 6000);
-    check_template_records(0);
+    check_template_records();
   endtask
 
   task automatic test_register_reset();
@@ -802,8 +809,10 @@ module tb_top;
     rst_n         = 1'b0;
     sources_reset = 1'b1;
     sink_reset    = 1'b1;
-    hold_cycles   = $urandom_range(1, 30);
+    hold_cycles   = $urandom_range(8, 40);
     clocks(hold_cycles);
+    if (readies != '0 || reg_ack)
+      fail("a ready or reg_ack is high while rst_n is low");
     @(negedge clk);
     rst_n = 1'b1;
     expect_beats.delete();
@@ -824,7 +833,7 @@ module tb_top;
     // Registers are cleared, so lambda is back to its reset value.
     wait_drained(unit_limit - restart_unit, 8000);
     clocks(100);
-    check_template_records(0);
+    check_template_records();
     reg_expect(REG_UNIT_COUNT, 32'(unit_limit - restart_unit));
     reg_expect(REG_LAMBDA, 32'd64);
     $display("reset after %0d units held %0d cycles, restarted at unit %0d", 3, hold_cycles, restart_unit);
@@ -859,19 +868,28 @@ module tb_top;
       fail($sformatf("BIST took %0d cycles", data));
     $display("BIST run of %0d cycles", data);
     wait_drained(5, 4000);
-    check_template_records(0);
+    check_template_records();
   endtask
 
   task automatic test_bist_refuse();
     logic [31:0] status;
 
-    // A buffered unit makes the controller refuse.
+    // A buffered unit makes the controller refuse, after the readies have
+    // been low for a few cycles while it looked.
     make_units(1, 1);
     unit_limit = unit_count;
     wait (accepted == 1);
+    clocks(4);
+    if (!ip_desc_ready)
+      fail("descriptor ready low before the start");
+    longest_quiet = 0;
+    watch_quiet   = 1'b1;
     start_bist_and_wait(status);
+    watch_quiet   = 1'b0;
     if (status != 32'h8)
       fail($sformatf("BIST_STATUS %h after a refused start", status));
+    if (longest_quiet < 3)
+      fail($sformatf("readies low for only %0d cycles around a refused start", longest_quiet));
     wait_drained(1, 3000);
     reg_expect(REG_BIST_CYCLES, 32'd0);
 
@@ -880,7 +898,7 @@ module tb_top;
     if (status != 32'h2)
       fail($sformatf("BIST_STATUS %h after a clean run", status));
     run_units(2, 2, 3000);
-    check_template_records(0);
+    check_template_records();
   endtask
 
   task automatic test_bist_fail();
