@@ -1,0 +1,20 @@
+# UPPER GRID
+# M7 straps join the top's M6 straps and the partitions' M6 pins. M8 and M9
+# carry power only, as a mesh fed at the bumps. A bump pad of each rail
+# stands every 50 um, VDD pads centred at 25 um plus multiples of 50 and VSS
+# pads 25 um further in x and y. The mesh's offset puts a VDD strap under
+# the centre of every VDD pad and two VSS straps under every VSS pad. The
+# cut pitches keep the deck's spacing of V6 and V8, which the default via
+# arrays break.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 6.25 -offset 5.17
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 6.25 -offset 5.17
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# The core's M7 straps run on over the partitions and drop onto their M6
+# supply pins.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ats_lane ats_template}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

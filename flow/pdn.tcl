@@ -1,0 +1,34 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+set pin_options {}
+if {[llength $power_pin_layers] > 0} {
+  set pin_options [list -pins $power_pin_layers]
+}
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER {*}$pin_options
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+if {[file exists $flow_dir/$level/upper_grid.tcl]} {
+  source $flow_dir/$level/upper_grid.tcl
+}
+
+# MACRO GRIDS
+# Every fakeram has its supply rails on M4, which the core's M5 straps
+# cross. The grid's halo is the rows' halo, so the rails end with the rows.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+  -halo [list $macro_row_halo_x $macro_row_halo_y]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+if {[file exists $flow_dir/$level/bumps.tcl]} {
+  source $flow_dir/$level/bumps.tcl
+}
