@@ -49,9 +49,11 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "ats_lane"
+lef = "build/ats_lane/ats_lane.lef"
 
 [[macro]]
 name = "ats_template"
+lef = "build/ats_template/ats_template.lef"
 
 # SCAN
 

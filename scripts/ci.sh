@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Runs every check that CI runs, in order, and prints one line a step.
+# A step that fails is a miss unless signoff/pending lists its key (a key
+# without a colon, for the project's own checks); signoff's own items are
+# judged by signoff against the same file.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+export THREADS
+mkdir -p build/ci
+passed=0
+failed=0
+open=0
+failures=()
+
+listed() {
+  [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
+}
+
+step() {
+  local key=$1
+  local limit=$2
+  shift 2
+  local log="build/ci/$key.log"
+  local start=$SECONDS
+  if timeout "$limit" "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $key ($((SECONDS - start)) s)"
+  elif listed "$key"; then
+    open=$((open + 1))
+    echo "OPEN  $key ($((SECONDS - start)) s, listed in signoff/pending)"
+    tail -n 5 "$log" | sed 's/^/      /'
+  else
+    failed=$((failed + 1))
+    failures+=("$key")
+    echo "FAIL  $key ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 20 "$log" | sed 's/^/      /'
+  fi
+}
+
+signoff_step() {
+  local key=$1
+  shift
+  step "$key" 3600 bash -c "signoff $* | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
+}
+
+# MODEL AND CASES
+step kernels 120 python3 model/gen_kernels.py --check
+step cases 900 python3 model/gen_cases.py --check
+step model_tests 900 python3 -m pytest -q tests/test_model.py
+
+# OWN CHECKS ON THEIR TEST CASES
+step check_cases 600 bash tests/checks/run.sh
+
+# FUNCTION AT EVERY LEVEL
+for level in ats_lane ats_template ats_top; do
+  signoff_step "bench_$level" run "signoff/$level.toml" --only lock,design,bench
+done
+
+# FLOW AT FULL SIZE
+step synth 3600 make synth-all
+step place_partitions 7200 make -j2 lane-place template-place
+step place_top 7200 make top-place
+
+# OWN CHECKS ON THE BUILT DESIGN
+for level in ats_lane ats_template ats_top; do
+  step "sram_pins_$level" 600 python3 scripts/check_sram_pins.py "build/$level/synth.v"
+  step "floorplan_$level" 600 python3 scripts/check_floorplan.py --level "$level" "build/$level/place.def"
+done
+
+# CONSTRAINTS AND TAPS BEFORE ROUTING
+for level in ats_lane ats_template ats_top; do
+  signoff_step "early_$level" run "signoff/$level.toml" --early "build/$level/place.def"
+done
+
+echo
+echo "open: $open (listed in signoff/pending)"
+[ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
