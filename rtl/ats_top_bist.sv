@@ -35,7 +35,10 @@ module ats_top_bist
   output logic [31:0]            cycles
 );
 
-  localparam int QUIET_CYCLES = 4;
+  // A descriptor can still be taken at the first edge after block rises. It
+  // reaches its context one edge later and idle the edge after, so idle is
+  // read at the fifth edge after the start, one later than it must be.
+  localparam int QUIET_CYCLES = 5;
   localparam int DRAIN_CYCLES = BIST_LAT + 4;
   localparam int FAIL_LAT     = BIST_LAT + 1;   // command register to the aligned fail bits
   localparam int TOP_LAT      = 4;              // wrapper input to its fail register
@@ -202,22 +205,27 @@ module ats_top_bist
   logic [27:0]                           partition_fail_q;
   logic [FAIL_LAT-TOP_LAT-1:0][7:0]      top_fail_delay;
   logic [MACRO_COUNT-1:0]                fail_previous;
-  logic [FAIL_LAT-1:0][7:0]              address_delay;
+  logic [FAIL_LAT:0][7:0]                address_delay;
 
   always_ff @(posedge clk) begin
     partition_fail_q <= partition_fail;
     top_fail_delay   <= {top_fail_delay[FAIL_LAT-TOP_LAT-2:0], top_fail};
-    address_delay    <= {address_delay[FAIL_LAT-2:0], bist_addr};
+    address_delay    <= {address_delay[FAIL_LAT-1:0], bist_addr};
     fail_previous    <= fail_aligned;
   end
 
   assign fail_aligned = {top_fail_delay[FAIL_LAT-TOP_LAT-1], partition_fail_q};
 
   // FIRST FAILURE
+  // The fail bits come from all over the die, so the bits that rose are
+  // registered before the search for the lowest, and the address tap is one
+  // cycle later to match.
   logic [MACRO_COUNT-1:0] fail_new;
   logic [5:0]             fail_lowest;
 
-  assign fail_new = fail_aligned & ~fail_previous;
+  always_ff @(posedge clk) begin
+    fail_new <= fail_aligned & ~fail_previous;
+  end
 
   always_comb begin
     fail_lowest = '0;
@@ -239,7 +247,7 @@ module ats_top_bist
     end else if ((phase == PHASE_MARCH || phase == PHASE_DRAIN) && !first_valid && fail_new != '0) begin
       first_valid <= 1'b1;
       first_macro <= fail_lowest;
-      first_addr  <= address_delay[FAIL_LAT-1];
+      first_addr  <= address_delay[FAIL_LAT];
     end
   end
 

@@ -60,12 +60,59 @@ module ats_top_input
   output logic [7:0]                   bist_fail       // residual 0-3, prediction 0-1, template 0-1
 );
 
-  // UNIT CONTEXTS
-  logic desc_slot;
-  logic desc_take;
-  logic desc_ready_next;
+  // INPUT REGISTERS
+  // Every stream's beat is taken into a register first and counted a cycle
+  // later. A port then reaches only these flops and the select of its ready,
+  // which chooses between the next ready with and without the present beat,
+  // both made from registers.
+  logic                   desc_in_valid;
+  logic [DESC_W-1:0]      desc_in_data;
+  logic [QP_W-1:0]        desc_in_qp;
+  logic [LAMBDA_W-1:0]    desc_in_lambda;
+  logic                   res_in_valid;
+  logic [RES_DATA_W-1:0]  res_in_data;
+  logic                   pred_in_valid;
+  logic [PRED_DATA_W-1:0] pred_in_data;
+  logic                   tpl_in_valid;
+  logic [PRED_DATA_W-1:0] tpl_in_data;
+  logic                   desc_take;
+  logic                   res_take;
+  logic                   pred_take;
+  logic                   tpl_take;
 
   assign desc_take = ip_desc_valid & ip_desc_ready;
+  assign res_take  = ip_res_valid & ip_res_ready;
+  assign pred_take = ip_pred_valid & ip_pred_ready;
+  assign tpl_take  = ip_tpl_valid & ip_tpl_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_in_valid <= 1'b0;
+      res_in_valid  <= 1'b0;
+      pred_in_valid <= 1'b0;
+      tpl_in_valid  <= 1'b0;
+    end else begin
+      desc_in_valid <= desc_take;
+      res_in_valid  <= res_take;
+      pred_in_valid <= pred_take;
+      tpl_in_valid  <= tpl_take;
+    end
+  end
+
+  // QP and lambda are latched with the descriptor, as they stand when it is taken.
+  always_ff @(posedge clk) begin
+    desc_in_data   <= ip_desc_data;
+    desc_in_qp     <= cfg_qp;
+    desc_in_lambda <= cfg_lambda;
+    res_in_data    <= ip_res_data;
+    pred_in_data   <= ip_pred_data;
+    tpl_in_data    <= ip_tpl_data;
+  end
+
+  // UNIT CONTEXTS
+  logic desc_slot;
+  logic desc_room_idle;
+  logic desc_room_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,43 +124,54 @@ module ats_top_input
       for (int s = 0; s < 2; s++) begin
         if (free && free_slot == 1'(s))
           ctx_valid[s] <= 1'b0;
-        else if (desc_take && desc_slot == 1'(s))
+        else if (desc_in_valid && desc_slot == 1'(s))
           ctx_valid[s] <= 1'b1;
       end
-      if (desc_take)
+      if (desc_in_valid)
         desc_slot <= ~desc_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (desc_take && desc_slot == 1'(s)) begin
-        ctx_desc[s]   <= ip_desc_data;
-        ctx_qp[s]     <= cfg_qp;
-        ctx_lambda[s] <= cfg_lambda;
+      if (desc_in_valid && desc_slot == 1'(s)) begin
+        ctx_desc[s]   <= desc_in_data;
+        ctx_qp[s]     <= desc_in_qp;
+        ctx_lambda[s] <= desc_in_lambda;
       end
     end
   end
 
-  assign desc_ready_next = ~block & ~cfg_hold & (desc_take ? ~ctx_valid[~desc_slot] : ~ctx_valid[desc_slot]);
+  // A context for one more descriptor after the one in the input register,
+  // without and with the present one.
+  assign desc_room_idle  = ~block & ~cfg_hold & ~ctx_valid[desc_slot ^ desc_in_valid];
+  assign desc_room_taken = ~block & ~cfg_hold & ~desc_in_valid & ~ctx_valid[~desc_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       ip_desc_ready <= 1'b0;
     else
-      ip_desc_ready <= desc_ready_next;
+      ip_desc_ready <= desc_take ? desc_room_taken : desc_room_idle;
   end
 
   // RESIDUAL STREAM
+  // A beat beyond the last of the receiving unit goes to the other slot.
   logic            res_slot;
   logic [1:0][6:0] res_count;
-  logic            res_take;
+  logic [5:0]      res_final;
   logic            res_last;
   logic [1:0]      res_open;
+  logic [6:0]      res_base;   // index of the next beat after the one in the input register
+  logic            res_room_idle;
+  logic            res_room_taken;
 
-  assign res_take = ip_res_valid & ip_res_ready;
-  assign res_last = res_count[res_slot][5:0] == (ctx_desc[res_slot][DESC_SIZE_BIT] ? 6'd63 : 6'd15);
-  assign res_open = ctx_valid & ~res_full;
+  assign res_final = ctx_desc[res_slot][DESC_SIZE_BIT] ? 6'd63 : 6'd15;
+  assign res_last  = res_count[res_slot][5:0] == res_final;
+  assign res_open  = ctx_valid & ~res_full;
+  assign res_base  = res_count[res_slot] + 7'(res_in_valid);
+
+  assign res_room_idle  = ~block & res_open[res_slot] & ((res_base <= 7'(res_final)) | res_open[~res_slot]);
+  assign res_room_taken = ~block & res_open[res_slot] & ((res_base < 7'(res_final)) | res_open[~res_slot]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,13 +186,13 @@ module ats_top_input
         if (free && free_slot == 1'(s)) begin
           res_count[s] <= '0;
           res_full[s]  <= 1'b0;
-        end else if (res_take && res_slot == 1'(s)) begin
+        end else if (res_in_valid && res_slot == 1'(s)) begin
           res_count[s] <= res_count[s] + 7'd1;
           if (res_last)
             res_full[s] <= 1'b1;
         end
       end
-      if (res_take && res_last)
+      if (res_in_valid && res_last)
         res_slot <= ~res_slot;
     end
   end
@@ -142,22 +200,27 @@ module ats_top_input
   always_ff @(posedge clk) begin
     if (!rst_n)
       ip_res_ready <= 1'b0;
-    else if (res_take)
-      ip_res_ready <= ~block & (~res_last | res_open[~res_slot]);
     else
-      ip_res_ready <= ~block & res_open[res_slot];
+      ip_res_ready <= res_take ? res_room_taken : res_room_idle;
   end
 
   // PREDICTION EDGE STREAM
   logic            pred_slot;
   logic [1:0][4:0] pred_count;
-  logic            pred_take;
+  logic [4:0]      pred_final;
   logic            pred_last;
   logic [1:0]      pred_open;
+  logic [5:0]      pred_base;
+  logic            pred_room_idle;
+  logic            pred_room_taken;
 
-  assign pred_take = ip_pred_valid & ip_pred_ready;
-  assign pred_last = pred_count[pred_slot] == (ctx_desc[pred_slot][DESC_SIZE_BIT] ? 5'd27 : 5'd11);
-  assign pred_open = ctx_valid & ~pred_full;
+  assign pred_final = ctx_desc[pred_slot][DESC_SIZE_BIT] ? 5'd27 : 5'd11;
+  assign pred_last  = pred_count[pred_slot] == pred_final;
+  assign pred_open  = ctx_valid & ~pred_full;
+  assign pred_base  = 6'(pred_count[pred_slot]) + 6'(pred_in_valid);
+
+  assign pred_room_idle  = ~block & pred_open[pred_slot] & ((pred_base <= 6'(pred_final)) | pred_open[~pred_slot]);
+  assign pred_room_taken = ~block & pred_open[pred_slot] & ((pred_base < 6'(pred_final)) | pred_open[~pred_slot]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,13 +235,13 @@ module ats_top_input
         if (free && free_slot == 1'(s)) begin
           pred_count[s] <= '0;
           pred_full[s]  <= 1'b0;
-        end else if (pred_take && pred_slot == 1'(s)) begin
+        end else if (pred_in_valid && pred_slot == 1'(s)) begin
           pred_count[s] <= pred_count[s] + 5'd1;
           if (pred_last)
             pred_full[s] <= 1'b1;
         end
       end
-      if (pred_take && pred_last)
+      if (pred_in_valid && pred_last)
         pred_slot <= ~pred_slot;
     end
   end
@@ -186,22 +249,27 @@ module ats_top_input
   always_ff @(posedge clk) begin
     if (!rst_n)
       ip_pred_ready <= 1'b0;
-    else if (pred_take)
-      ip_pred_ready <= ~block & (~pred_last | pred_open[~pred_slot]);
     else
-      ip_pred_ready <= ~block & pred_open[pred_slot];
+      ip_pred_ready <= pred_take ? pred_room_taken : pred_room_idle;
   end
 
   // TEMPLATE PREDICTION STREAM
   logic       tpl_slot;
-  logic       tpl_take;
+  logic [4:0] tpl_final;
   logic       tpl_last;
   logic [1:0] tpl_full;
   logic [1:0] tpl_open;
+  logic [5:0] tpl_base;
+  logic       tpl_room_idle;
+  logic       tpl_room_taken;
 
-  assign tpl_take = ip_tpl_valid & ip_tpl_ready;
-  assign tpl_last = tpl_count[tpl_slot][4:0] == (ctx_desc[tpl_slot][DESC_SIZE_BIT] ? 5'd31 : 5'd15);
-  assign tpl_open = ctx_valid & ~tpl_full;
+  assign tpl_final = ctx_desc[tpl_slot][DESC_SIZE_BIT] ? 5'd31 : 5'd15;
+  assign tpl_last  = tpl_count[tpl_slot][4:0] == tpl_final;
+  assign tpl_open  = ctx_valid & ~tpl_full;
+  assign tpl_base  = tpl_count[tpl_slot] + 6'(tpl_in_valid);
+
+  assign tpl_room_idle  = ~block & tpl_open[tpl_slot] & ((tpl_base <= 6'(tpl_final)) | tpl_open[~tpl_slot]);
+  assign tpl_room_taken = ~block & tpl_open[tpl_slot] & ((tpl_base < 6'(tpl_final)) | tpl_open[~tpl_slot]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,13 +284,13 @@ module ats_top_input
         if (free && free_slot == 1'(s)) begin
           tpl_count[s] <= '0;
           tpl_full[s]  <= 1'b0;
-        end else if (tpl_take && tpl_slot == 1'(s)) begin
+        end else if (tpl_in_valid && tpl_slot == 1'(s)) begin
           tpl_count[s] <= tpl_count[s] + 6'd1;
           if (tpl_last)
             tpl_full[s] <= 1'b1;
         end
       end
-      if (tpl_take && tpl_last)
+      if (tpl_in_valid && tpl_last)
         tpl_slot <= ~tpl_slot;
     end
   end
@@ -230,10 +298,8 @@ module ats_top_input
   always_ff @(posedge clk) begin
     if (!rst_n)
       ip_tpl_ready <= 1'b0;
-    else if (tpl_take)
-      ip_tpl_ready <= ~block & (~tpl_last | tpl_open[~tpl_slot]);
     else
-      ip_tpl_ready <= ~block & tpl_open[tpl_slot];
+      ip_tpl_ready <= tpl_take ? tpl_room_taken : tpl_room_idle;
   end
 
   // BUFFER MACROS
@@ -251,13 +317,13 @@ module ats_top_input
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      res_write[m] = res_take & ({res_slot, res_count[res_slot][5]} == 2'(m));
+      res_write[m] = res_in_valid & ({res_slot, res_count[res_slot][5]} == 2'(m));
       res_read[m]  = res_read_en & ({res_read_bank, res_read_beat[5]} == 2'(m));
     end
     for (int m = 0; m < 2; m++) begin
-      pred_write[m] = pred_take & (pred_slot == 1'(m));
+      pred_write[m] = pred_in_valid & (pred_slot == 1'(m));
       pred_read[m]  = pred_read_en & (pred_read_bank == 1'(m));
-      tpl_write[m]  = tpl_take & (tpl_slot == 1'(m));
+      tpl_write[m]  = tpl_in_valid & (tpl_slot == 1'(m));
       tpl_read[m]   = tpl_read_en & (tpl_read_bank == 1'(m));
     end
   end
@@ -268,7 +334,7 @@ module ats_top_input
       .rst_n      (rst_n),
       .write_en   (res_write[m]),
       .write_addr (res_count[res_slot][4:0]),
-      .write_data ({2'b00, ip_res_data}),
+      .write_data ({2'b00, res_in_data}),
       .read_en    (res_read[m]),
       .read_addr  (res_read_beat[4:0]),
       .read_data  (res_data[m]),
@@ -287,7 +353,7 @@ module ats_top_input
       .rst_n      (rst_n),
       .write_en   (pred_write[m]),
       .write_addr (pred_count[pred_slot]),
-      .write_data ({6'd0, ip_pred_data}),
+      .write_data ({6'd0, pred_in_data}),
       .read_en    (pred_read[m]),
       .read_addr  (pred_read_beat),
       .read_data  (pred_data[m]),
@@ -306,7 +372,7 @@ module ats_top_input
       .rst_n      (rst_n),
       .write_en   (tpl_write[m]),
       .write_addr (tpl_count[tpl_slot][4:0]),
-      .write_data ({6'd0, ip_tpl_data}),
+      .write_data ({6'd0, tpl_in_data}),
       .read_en    (tpl_read[m]),
       .read_addr  (tpl_read_beat),
       .read_data  (tpl_data[m]),

@@ -159,36 +159,89 @@ module ats_top_packer
   end
 
   // OUTPUT
-  logic [2:0] head_flags;
-  logic       out_bank;
+  // The queue feeds the output register and a spare entry behind it, and is
+  // read only while the spare is empty, so ec_ready reaches nothing but the
+  // output register's enables and the valid bits.
+  logic [2:0]            head_flags;
+  logic [SIDE_W-1:0]     head_side;
+  logic                  spare_valid;
+  logic [LVL_DATA_W-1:0] spare_levels;
+  logic [SIDE_W-1:0]     spare_side;
+  logic                  spare_bank;
+  logic                  out_bank;
+  logic [LVL_DATA_W-1:0] next_levels;
+  logic [SIDE_W-1:0]     next_side;
+  logic                  next_bank;
+
+  // The enable is built once for every eight output bits and once for the
+  // valid bits. ec_ready arrives late, and the copies keep its load to eleven
+  // gates that each drive a few flops, where one gate would drive eighty.
+  (* dont_touch *) logic [10:0] advance;
 
   assign head_flags = queue_flags[read_ptr];
-  assign pop        = (filled != '0) & (~ec_valid | ec_ready);
+  assign head_side  = {1'b0, head_flags[0], head_flags[1], info_last[head_flags[2]],
+                       info_size[head_flags[2]], info_pair[head_flags[2]]};
+  assign pop        = (filled != '0) & ~spare_valid;
+  assign advance    = {11{~ec_valid | ec_ready}};
+
+  assign next_levels = spare_valid ? spare_levels : queue_levels[read_ptr];
+  assign next_side   = spare_valid ? spare_side : head_side;
+  assign next_bank   = spare_valid ? spare_bank : head_flags[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ec_valid  <= 1'b0;
-      unit_done <= 1'b0;
+      ec_valid    <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      if (pop)
-        ec_valid <= 1'b1;
-      else if (ec_ready)
-        ec_valid <= 1'b0;
-      unit_done <= ec_valid & ec_ready & ec_side[SIDE_END_BIT];
+      if (advance[10]) begin
+        ec_valid    <= spare_valid | pop;
+        spare_valid <= 1'b0;
+      end else if (pop) begin
+        spare_valid <= 1'b1;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      if (advance[g])
+        ec_levels[8 * g +: 8] <= next_levels[8 * g +: 8];
+    end
+    for (int g = 0; g < 2; g++) begin
+      if (advance[8 + g])
+        ec_side[8 * g +: 8] <= next_side[8 * g +: 8];
+    end
+    if (advance[10])
+      out_bank <= next_bank;
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      ec_levels <= queue_levels[read_ptr];
-      ec_side   <= {1'b0, head_flags[0], head_flags[1], info_last[head_flags[2]],
-                    info_size[head_flags[2]], info_pair[head_flags[2]]};
-      out_bank  <= head_flags[2];
+      spare_levels <= queue_levels[read_ptr];
+      spare_side   <= head_side;
+      spare_bank   <= head_flags[2];
+    end
+  end
+
+  // UNIT DONE
+  // The last beat's transfer is registered at the port before it goes to the
+  // scheduler and the unit counter, which sit far from the ec_ pins.
+  logic end_taken;
+  logic end_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_taken <= 1'b0;
+      unit_done <= 1'b0;
+    end else begin
+      end_taken <= ec_valid & ec_ready & ec_side[SIDE_END_BIT];
+      unit_done <= end_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    unit_done_bank <= out_bank;
+    end_bank       <= out_bank;
+    unit_done_bank <= end_bank;
   end
 
 endmodule

@@ -20,12 +20,25 @@ package standin_pkg;
     return digest[3:0] == 4'd0;
   endfunction
 
+  // Another one in sixteen gives one cost to the lanes whose pairings are
+  // all odd or all even, which ties two or three lanes, across both sides of
+  // the decision's comparison as well as within one.
+  function automatic logic parity_unit(input logic [31:0] digest);
+    return digest[3:0] == 4'd1;
+  endfunction
+
   function automatic logic [RATE_W-1:0] rate_of(input logic [31:0] digest, input logic [3:0] pair);
-    return RATE_W'(digest[13:6]) + (tie_unit(digest) ? RATE_W'(0) : RATE_W'(pair) * RATE_W'(3));
+    if (tie_unit(digest) || parity_unit(digest))
+      return RATE_W'(digest[13:6]);
+    return RATE_W'(digest[13:6]) + RATE_W'(pair) * RATE_W'(3);
   endfunction
 
   function automatic logic [DIST_W-1:0] dist_of(input logic [31:0] digest, input logic [3:0] pair);
-    return DIST_W'(digest[31:14]) ^ (tie_unit(digest) ? DIST_W'(0) : DIST_W'(pair) << 9);
+    if (tie_unit(digest))
+      return DIST_W'(digest[31:14]);
+    if (parity_unit(digest))
+      return DIST_W'(digest[31:14]) + (DIST_W'(pair[0]) << 9);
+    return DIST_W'(digest[31:14]) ^ (DIST_W'(pair) << 9);
   endfunction
 
   function automatic logic [LAST_W-1:0] last_of(input logic [31:0] digest, input logic [3:0] pair);

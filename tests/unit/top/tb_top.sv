@@ -292,7 +292,7 @@ module tb_top;
         winner = i;
       end
     end
-    if (tie_unit(digest))
+    if (tie_unit(digest) || parity_unit(digest))
       ties++;
     pair = pairs[4 * winner +: 4];
     last = last_of(digest, pair);
