@@ -74,6 +74,7 @@
       "+test=regreset +gaps=0 +ec=full",
       "+test=regmap +gaps=0 +ec=full",
       "+test=bist +gaps=1 +seed=4 +ec=full",
+      "+test=bist_fault +gaps=0 +ec=full +stuck_macro=ats_tb.dut.u_input.g_pred[0].u_ram.u_macro +stuck_addr=30 +stuck_bit=7 +stuck_value=1",
       "+test=edges +gaps=1 +seed=5 +ec=random"
     ],
     "timescale": "1ns/1ps"

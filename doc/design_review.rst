@@ -144,7 +144,8 @@ not landed yet says so.
      - A unit starts only when the level bank it will use is free in all
        four lanes; the winner's bank stays busy until its last beat is
        sent. A long stall then stops the loop.
-     - bench run ``backpressure`` (700-cycle stall)
+     - bench run ``backpressure`` (700-cycle stall from the first output
+       beat; at most four units taken and not out)
    * - R16
      - A BIST start in the cycle in which the intra predictor transfers a
        beat can overwrite that beat and misalign the unframed streams for
@@ -153,7 +154,8 @@ not landed yet says so.
      - On a start request the controller first lowers every ``ip_`` ready,
        waits until accepted beats are visible, then checks for empty and
        either runs or refuses and raises the readies.
-     - bench run ``bist``
+     - bench run ``bist`` (twelve starts racing a unit's release, each
+       refused or run with no beat lost)
    * - R17
      - The BIST select is held by case analysis in ``func`` and ``bist``,
        so its fan-out to about 900 mux inputs is timed only in ``shift``;
@@ -193,5 +195,5 @@ not landed yet says so.
      - The ``reg_clk`` side remembers that a request was acknowledged and
        hides it until ``reg_req`` falls, and forwards a new request only
        after the ``clk``-side acknowledge is seen low.
-     - top unit test of the register port (``tests/unit/top``); no bench
-       run yet
+     - bench run ``reset`` (``ACKRESET`` on QP, LAMBDA and a BIST start,
+       resets of 1 to 200 cycles); top unit test of the register port

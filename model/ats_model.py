@@ -35,6 +35,7 @@ BIST_RUNNING = 0x1
 BIST_DONE = 0x2
 BIST_FAIL = 0x4
 BIST_REFUSED = 0x8
+BIST_FIRST_VALID = 1 << 31
 
 
 # SATURATION
@@ -327,15 +328,22 @@ class AtsModel:
         self.bist_first = 0
         self.bist_cycles = 0
 
-    def bist(self, busy=False):
-        """A start while busy is refused and changes nothing else. The cycle
-        count of a run is not modelled, so BIST_CYCLES reads None after one."""
+    def bist(self, busy=False, fault=None):
+        """A start while busy is refused and changes nothing else. A fault is
+        the (macro, address) of one stuck cell, found first. The cycle count of
+        a run is not modelled, so BIST_CYCLES reads None after one."""
         if busy:
             self.bist_status |= BIST_REFUSED
             return False
         self.clear_store()
         self.bist_status = BIST_DONE
         self.bist_fail = 0
+        self.bist_first = 0
+        if fault is not None:
+            macro, address = fault
+            self.bist_status |= BIST_FAIL
+            self.bist_fail = 1 << macro
+            self.bist_first = BIST_FIRST_VALID | (macro << 16) | address
         self.bist_cycles = None
         return True
 

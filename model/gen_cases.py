@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import math
 import pathlib
 import random
@@ -23,7 +24,30 @@ OP_REGRESET = 0x06
 OP_BIST = 0x07
 OP_WAIT = 0x08
 OP_READMASK = 0x09
+OP_SINK = 0x0B
+OP_STALL = 0x0C
+OP_PACE = 0x0D
+OP_ACKRESET = 0x0E
 OP_END = 0xFF
+
+# SINK MODES
+SINK_FULL = 0
+SINK_RANDOM = 2
+
+# Clk cycles from reg_req of a BIST start to the release of the unit it races
+RACE_DELAYS = list(range(2, 14))
+
+# STATUS read within 40 cycles of releasing one 16x16 unit into an idle pipe:
+# busy, and the input buffers not empty
+STATUS_FILLING = 0x1
+
+# Stuck cell of the bist_fault run: macro 32 (prediction buffer 0), word 30,
+# beyond the 28 beats of a 16x16 unit
+FAULT = (32, 30)
+
+# Backpressure phases
+PHASE_UNITS = 8
+LONG_STALL = 700
 
 # Descriptors released into an idle pipe are all taken within this many
 # cycles, because two unit contexts are free.
@@ -142,9 +166,7 @@ def make_prediction(rng, size, kind):
     return [[field(r, c) for c in range(size)] for r in range(size)]
 
 
-def template_error(rng, size):
-    """Rec - P along one template side: one shape for all four lines, so that
-    the three kernels see clearly different costs."""
+def error_profile(rng, size):
     amplitude = rng.choice([4, 10, 24, 48, 80])
     shape = rng.choice(["dc", "rising", "falling", "cosine", "noise"])
     frequency = rng.randrange(1, size)
@@ -161,6 +183,17 @@ def template_error(rng, size):
         else:
             value = rng.uniform(-1, 1)
         profile.append(value * amplitude)
+    return profile
+
+
+def template_error(rng, size, apart=False):
+    """Rec - P along one template side. By default the four lines share one
+    shape, so that the three kernels see clearly different costs. Apart, each
+    line has its own shape, so that the ranking depends on every line."""
+    if apart:
+        return [[round(value * rng.uniform(0.8, 1.2) + rng.gauss(0, 2)) for value in error_profile(rng, size)]
+                for _ in range(4)]
+    profile = error_profile(rng, size)
     return [[round(profile[n] * rng.uniform(0.8, 1.2) + rng.gauss(0, 2)) for n in range(size)] for _ in range(4)]
 
 
@@ -186,6 +219,7 @@ class Case:
         self.name = name
         self.rng = random.Random(seed)
         self.model = ats.AtsModel()
+        self.shadow = None
         self.plan = []
         self.made = 0
         self.released = 0
@@ -204,7 +238,7 @@ class Case:
         row = 8 * unit.y
         style = unit.style
 
-        kind = style.get("res") or rng.choices(["smooth", "edge", "texture", "ramp", "flat"], [4, 2, 2, 2, 1])[0]
+        kind = "zero" if style.get("probe") else style.get("res") or rng.choices(["smooth", "edge", "texture", "ramp", "flat"], [4, 2, 2, 2, 1])[0]
         res = make_residual(rng, size, kind)
         pred = make_prediction(rng, size, style.get("pred", "field"))
 
@@ -217,8 +251,12 @@ class Case:
             rec_left = [[model.left[b][row + r] for b in range(4)] for r in range(size)]
         else:
             rec_left = [[field(r, b) for b in range(4)] for r in range(size)]
-        err_above = template_error(rng, size)
-        err_left = template_error(rng, size)
+        if style.get("probe"):
+            err_above = [[0] * size for _ in range(4)]
+            err_left = [[0] * size for _ in range(4)]
+        else:
+            err_above = template_error(rng, size, style.get("lines") == "apart")
+            err_left = template_error(rng, size, style.get("lines") == "apart")
         tpl_above = [[ats.clip10u(rec_above[a][n] - err_above[a][n]) for n in range(size)] for a in range(4)]
         tpl_left = [[ats.clip10u(rec_left[r][b] - err_left[b][r]) for b in range(4)] for r in range(size)]
 
@@ -226,7 +264,14 @@ class Case:
         res_beats = residual_beats(res, size)
         pred_beats = prediction_beats(pred, size)
         tpl_beats = template_beats(tpl_above, tpl_left, size)
-        ec_beats, _ = model.process_unit(desc, res_beats, pred_beats, tpl_beats, model.qp, model.lam)
+        ec_beats, info = model.process_unit(desc, res_beats, pred_beats, tpl_beats, model.qp, model.lam)
+
+        # Equal side choices at both extremes hold for any mix of outcomes.
+        if self.shadow is not None:
+            shadow = self.shadow
+            other, other_info = shadow.process_unit(desc, res_beats, pred_beats, tpl_beats, shadow.qp, shadow.lam)
+            same = (info["use_above"], info["use_left"]) == (other_info["use_above"], other_info["use_left"])
+            assert same and other == ec_beats, f"{self.name}: unit {self.made} depends on the outcome of a BIST start"
 
         self.words["desc"].append(desc)
         self.words["res"] += res_beats
@@ -253,6 +298,8 @@ class Case:
     def write(self, addr, data):
         self.op(OP_WRITE, (addr << 40) | (data & 0xFFFFFFFF))
         self.model.write(addr, data)
+        if self.shadow is not None:
+            self.shadow.write(addr, data)
 
     def read(self, addr, expected=None):
         # The model counts a unit when it is made, the block when it leaves.
@@ -260,34 +307,77 @@ class Case:
             assert addr != ats.REG_UNIT_COUNT or self.drained, f"{self.name}: unit count read in traffic"
             expected = self.model.read(addr)
         assert expected is not None, f"{self.name}: register {addr:#x} has no modelled value"
+        self.check_outcome(addr, expected, 0xFFFFFFFF)
         self.op(OP_READ, (addr << 40) | expected)
 
     def read_mask(self, addr, expected, mask):
+        self.check_outcome(addr, expected, mask)
         self.op(OP_READMASK, (addr << 40) | expected)
         self.op(0, mask)
+
+    def check_outcome(self, addr, expected, mask):
+        if self.shadow is None:
+            return
+        other = self.shadow.read(addr)
+        assert other is not None and other & mask == expected & mask, (
+            f"{self.name}: register {addr:#x} depends on the outcome of a BIST start")
 
     def drain(self):
         self.drained = True
         self.op(OP_DRAIN)
 
-    def wait(self, cycles):
-        self.op(OP_WAIT, cycles)
+    def wait(self, cycles, first_beat=False):
+        self.op(OP_WAIT, (int(first_beat) << 32) | cycles)
 
-    def reset(self, delay, hold, restart):
+    def sink(self, mode):
+        self.op(OP_SINK, mode)
+
+    def stall(self, cycles):
+        self.op(OP_STALL, cycles)
+
+    def pace(self, first, last, compare):
+        self.op(OP_PACE, (first << 32) | (last << 16) | int(compare))
+
+    def reset(self, delay, hold, restart, during=False):
         # Units below the restart index keep their place in the files so
         # that the bench can find every later unit by counting beats.
         self.make_until(restart)
         self.model.reset()
+        self.shadow = None
         self.released = restart
         self.drained = True
-        self.op(OP_RESET, (delay << 32) | (hold << 16) | restart)
+        self.op(OP_RESET, (int(during) << 48) | (delay << 32) | (hold << 16) | restart)
+
+    def ack_reset(self, addr, data, hold):
+        # The write completes, then rst_n clears it with every other register.
+        assert self.drained, f"{self.name}: rst_n under a reg_ack with units in flight"
+        self.model.write(addr, data)
+        self.model.reset()
+        self.shadow = None
+        self.op(OP_ACKRESET, (hold << 48) | (addr << 40) | (data & 0xFFFFFFFF))
 
     def reg_reset(self, addr, cycle, data):
         self.op(OP_REGRESET, (addr << 40) | (cycle << 32) | data)
 
-    def bist(self, refuse):
-        self.op(OP_BIST, int(refuse))
-        self.model.bist(busy=refuse)
+    def bist(self, refuse, fault=None):
+        self.op(OP_BIST, (int(fault is not None) << 2) | int(refuse))
+        self.model.bist(busy=refuse, fault=fault)
+        if not refuse:
+            self.shadow = None
+
+    def bist_race(self, count, delay):
+        """A start written as the next units are offered may run or be refused.
+        The model follows a run at every such start and the shadow a refusal
+        at every one, and the two must give the same output beats."""
+        assert self.drained, f"{self.name}: a racing BIST start needs an idle pipe"
+        if self.shadow is None:
+            self.shadow = copy.deepcopy(self.model)
+        self.shadow.bist(busy=True)
+        self.model.bist()
+        self.make_until(self.released + count)
+        self.released += count
+        self.drained = False
+        self.op(OP_BIST, (self.released << 32) | (delay << 8) | 2)
 
     def end(self):
         self.op(OP_END)
@@ -328,7 +418,7 @@ def mixed():
 
     for ctu_col in (3, 4):
         for col in (0, 4):
-            case.add(quad(ctu_col, 1, col, 0, 4, split))
+            case.add(quad(ctu_col, 1, col, 0, 4, split, lines="apart"))
 
     # Slice and tile edges inside the stream
     for unit in case.plan:
@@ -339,7 +429,17 @@ def mixed():
         if rng.random() < 0.15:
             unit.left = False
 
-    case.write(ats.REG_QP, 27)
+    # Probes in a checkerboard read back the edges of the units around them.
+    # A probe has a zero residual and a template prediction equal to the
+    # stored samples, so every cost is 0 and lane 0 wins with pairing 0
+    # unless a stored sample differs.
+    probed = quad(5, 1, 0, 0, 4, split) + quad(5, 1, 4, 0, 4, split)
+    for unit in probed:
+        if (unit.x // 2 + unit.y // 2) % 2 == 1:
+            unit.style = {"probe": True}
+    case.add(probed)
+
+    case.write(ats.REG_QP, 28)
     case.write(ats.REG_LAMBDA, 40)
     case.units(len(case.plan))
     case.drain()
@@ -350,8 +450,23 @@ def mixed():
 
 def backpressure():
     case = Case("backpressure", 3)
-    case.add(quad(7, 2, 0, 0, 4, never) + quad(7, 2, 4, 0, 4, never) + quad(7, 2, 0, 4, 4, never))
-    case.units(len(case.plan))
+    case.add(quad(7, 2, 0, 0, 8, never) + quad(7, 2, 8, 0, 8, never)[:PHASE_UNITS * 3 - 16])
+    case.write(ats.REG_QP, 35)
+
+    # The first two units of a phase fill the input buffers, so the pace is
+    # taken over the rest.
+    for mode in (SINK_FULL, SINK_RANDOM):
+        first = case.released
+        case.sink(mode)
+        case.units(PHASE_UNITS)
+        case.drain()
+        case.pace(first + 2, case.released - 1, compare=mode != SINK_FULL)
+
+    # The stall holds the first unit's level bank while the loop goes on.
+    case.sink(SINK_FULL)
+    case.units(PHASE_UNITS)
+    case.wait(0, first_beat=True)
+    case.stall(LONG_STALL)
     case.drain()
     case.read(ats.REG_UNIT_COUNT)
     case.end()
@@ -382,15 +497,31 @@ def qp_lambda():
 
 def reset():
     case = Case("reset", 5)
-    case.add(quad(2, 0, 0, 0, 8, lambda col, row: col >= 4 and row >= 4)[:22])
+    case.add(quad(2, 0, 0, 0, 8, lambda col, row: col >= 4 and row >= 4))
 
+    # ID is read in the first reg_clk cycle after rst_n
     case.write(ats.REG_QP, 28)
     case.write(ats.REG_LAMBDA, 90)
     case.units(8)
     case.reset(400, 20, 10)
     for addr in MAP_ADDRESSES:
         case.read(addr)
+
+    # ID is read while rst_n is low
     case.write(ats.REG_QP, 35)
+    case.units(10)
+    case.reset(900, 150, 22, during=True)
+    for addr in (ats.REG_QP, ats.REG_LAMBDA, ats.REG_STATUS, ats.REG_UNIT_COUNT):
+        case.read(addr)
+    case.write(ats.REG_LAMBDA, 150)
+    case.units(4)
+    case.drain()
+
+    # rst_n while reg_ack is high must not repeat the write
+    for addr, data, hold in [(ats.REG_QP, 7, 1), (ats.REG_BIST_CONTROL, 1, 4), (ats.REG_QP, 7, 24),
+                             (ats.REG_BIST_CONTROL, 1, 90), (ats.REG_LAMBDA, 9, 200)]:
+        case.ack_reset(addr, data, hold)
+        case.read(ats.REG_BIST_STATUS if addr == ats.REG_BIST_CONTROL else addr)
     case.units(len(case.plan) - case.released)
     case.drain()
     case.read(ats.REG_UNIT_COUNT)
@@ -425,7 +556,7 @@ def regreset():
 
 def regmap():
     case = Case("regmap", 7)
-    case.add(quad(9, 0, 0, 0, 4, lambda col, row: row == 0)[:10])
+    case.add(quad(9, 0, 0, 0, 4, lambda col, row: row == 0)[:10] + quad(9, 0, 0, 4, 4, never)[:2])
     unmapped = [0x06, 0x07] + OUTSIDE_MAP
 
     # Values after reset
@@ -492,13 +623,23 @@ def regmap():
     case.read(ats.REG_UNIT_COUNT)
     case.write(ats.REG_CONTROL, 0)
     case.read(ats.REG_STATUS)
+
+    # Status while a 16x16 unit fills the input buffers, once in each context
+    for _ in range(2):
+        case.units(1)
+        case.read(ats.REG_STATUS, STATUS_FILLING)
+        case.drain()
+        case.read(ats.REG_STATUS)
     case.end()
     return case
 
 
 def bist():
     case = Case("bist", 8)
-    case.add(quad(13, 0, 0, 0, 4, never) + quad(13, 0, 4, 0, 4, lambda col, row: col == 4))
+    first_plan = quad(13, 0, 0, 0, 4, never) + quad(13, 0, 4, 0, 4, lambda col, row: col == 4)
+    racing = [Unit(16, 20, 0, 2 * index, 8, above=False, left=False) for index in range(len(RACE_DELAYS))]
+    case.add(first_plan + racing + quad(0, 0, 0, 0, 4, lambda col, row: row == 2))
+    case.write(ats.REG_QP, 37)
 
     case.units(6)
     case.wait(30)
@@ -517,7 +658,35 @@ def bist():
     case.read_mask(ats.REG_BIST_CYCLES, 0, 0xFFFF0000)
     case.read(ats.REG_STATUS)
 
+    case.units(len(first_plan) - case.released)
+    case.drain()
+    case.read(ats.REG_UNIT_COUNT)
+
+    # Starts racing a unit offered into an idle pipe. The racing units use no
+    # neighbour, and the CTU that follows is new, so every output is the same
+    # whether a start ran or was refused.
+    for delay in RACE_DELAYS:
+        case.bist_race(1, delay)
+        case.drain()
+    case.read_mask(ats.REG_BIST_STATUS, ats.BIST_DONE, 0x7)
     case.units(len(case.plan) - case.released)
+    case.drain()
+    case.read(ats.REG_UNIT_COUNT)
+    case.end()
+    return case
+
+
+def bist_fault():
+    case = Case("bist_fault", 10)
+    case.add(quad(17, 3, 0, 0, 4, lambda col, row: col == 2))
+
+    # The run's plusargs hold one cell of the first prediction buffer stuck
+    # at 1 in a word that no unit uses.
+    case.bist(refuse=False, fault=FAULT)
+    case.read_mask(ats.REG_BIST_STATUS, ats.BIST_DONE | ats.BIST_FAIL, 0x7)
+    for addr in (ats.REG_BIST_FAIL_LO, ats.REG_BIST_FAIL_HI, ats.REG_BIST_FIRST):
+        case.read(addr)
+    case.units(len(case.plan))
     case.drain()
     case.read(ats.REG_UNIT_COUNT)
     case.end()
@@ -547,7 +716,13 @@ def edges():
               Unit(8, 0, 1, 5, 2, res="basis")]
     last_column = quad(last_ctu, 1, 14, 0, 2, always) + [Unit(16, last_ctu, 1, 12, 2, res="basis"),
                                                          Unit(16, last_ctu, 1, 14, 2, res="checker")]
-    case.add(first_row + qp_zero + qp_max + last_column)
+    # Extreme residuals at QP 0, each with a probe to its right and below
+    extremes = []
+    for index, kind in enumerate(["basis", "checker", "max", "min", "basis", "texture", "basis", "edge"]):
+        col = 4 * index
+        extremes += [Unit(16, 8, 2, col, 0, res=kind), Unit(16, 8, 2, col + 2, 0, probe=True),
+                     Unit(16, 8, 2, col, 2, probe=True), Unit(16, 8, 2, col + 2, 2, res=kind)]
+    case.add(first_row + qp_zero + qp_max + last_column + extremes)
 
     case.units(len(first_row))
     case.drain()
@@ -562,12 +737,15 @@ def edges():
     case.write(ats.REG_LAMBDA, 64)
     case.units(len(last_column))
     case.drain()
+    case.write(ats.REG_QP, 0)
+    case.units(len(extremes))
+    case.drain()
     case.read(ats.REG_UNIT_COUNT)
     case.end()
     return case
 
 
-RUNS = [workload, mixed, backpressure, qp_lambda, reset, regreset, regmap, bist, edges]
+RUNS = [workload, mixed, backpressure, qp_lambda, reset, regreset, regmap, bist, bist_fault, edges]
 
 README = """Bench cases
 ===========
@@ -593,14 +771,15 @@ the write applies from the next release on, as the model assumes.
 
 SUMMARY = {
     "workload": "12 dependent 16x16 units, drain, 16 dependent 8x8 units, QP 32",
-    "mixed": "8x8 and 16x16 units over two CTUs, some neighbours unavailable",
-    "backpressure": "12 dependent 16x16 units, run with a slow entropy coder",
+    "mixed": "8x8 and 16x16 units over three CTUs, some neighbours unavailable, probes, QP 28",
+    "backpressure": "16x16 units with ec_ready high, random, then stalled for 700 cycles",
     "qp_lambda": "QP and LAMBDA written every two units while they flow",
-    "reset": "rst_n in mid-traffic, registers after reset, empty store",
+    "reset": "rst_n in mid-traffic and under reg_ack, reads after and inside a reset",
     "regreset": "reg_rst_n at each reg_clk cycle of a QP or LAMBDA write",
-    "regmap": "every register, saturation, hold and unit count clear",
-    "bist": "start refused while busy, a run, then units on an empty store",
-    "edges": "picture edges, CTU row boundary, extreme samples, QP 0 and 51",
+    "regmap": "every register, saturation, hold, unit count clear, status while filling",
+    "bist": "start refused while busy, a run, units on an empty store, starts racing a unit",
+    "bist_fault": "a run that finds a stuck cell in prediction buffer 0, then units",
+    "edges": "picture edges, CTU row boundary, extreme samples, QP 0 and 51, probes",
 }
 
 

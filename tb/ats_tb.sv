@@ -30,6 +30,7 @@ module ats_tb;
   localparam logic [7:0] OP_SINK     = 8'h0B;
   localparam logic [7:0] OP_STALL    = 8'h0C;
   localparam logic [7:0] OP_PACE     = 8'h0D;
+  localparam logic [7:0] OP_ACKRESET = 8'h0E;
   localparam logic [7:0] OP_END      = 8'hFF;
 
   // REGISTER MAP
@@ -57,9 +58,15 @@ module ats_tb;
   localparam int REG_RECOVERY     = 12;         // reg_clk edges after a reset rises
   localparam int REG_RESET_HOLD   = 8;          // reg_clk cycles of reg_rst_n low
   localparam int REG_TIMEOUT      = 400;        // reg_clk cycles for one handshake phase
-  localparam int BIST_LIMIT       = 40000;
+  // March C- takes ten operations on each of the 352 words of the three depth
+  // groups, one a cycle. The settle intervals, read latency and group changes
+  // add the rest.
+  localparam int BIST_MIN_CYCLES  = 3520;
+  localparam int BIST_MAX_CYCLES  = 3600;
   localparam int BIST_TIMEOUT     = 80000;      // clk cycles from start to done
   localparam int BIST_START_POLLS = 20;
+  localparam int BIST_RACE_POLLS  = 2;          // reads that show a racing start refused
+  localparam int BIST_LOOK_LIMIT  = 2000;       // clk cycles from a racing start to its readies falling
   localparam int STALL_INPUTS     = 2;
   localparam int STALL_UNITS      = 4;          // two level banks and two input contexts
   localparam int ERROR_LINGER     = 200;        // clk cycles of further checks after an error
@@ -379,6 +386,7 @@ module ats_tb;
         OP_RESET:                bound += longint'(op[47:32]) + longint'(op[31:16]) + 100;
         OP_BIST:                 bound += longint'(BIST_TIMEOUT);
         OP_REGRESET:             bound += 500;
+        OP_ACKRESET:             bound += longint'(op[55:48]) + 3000;
         OP_WRITE, OP_READ, OP_READMASK: bound += 100;
         default: ;
       endcase
@@ -530,12 +538,14 @@ module ats_tb;
   // PIPE RESET AND WATCHDOG
   int          pipe_reset_age = 0;              // clk edges seen with rst_n low
   int          pipe_run_age   = 0;              // clk edges seen with rst_n high
+  int          pipe_reset_len = 0;              // clk edges of the last rst_n low
   int unsigned ready_cycles   = 0;              // clk cycles with any ip ready high
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
       pipe_reset_age++;
+      pipe_reset_len = pipe_reset_age;
       pipe_run_age = 0;
     end else begin
       pipe_run_age++;
@@ -545,7 +555,9 @@ module ats_tb;
       ready_cycles++;
     end
 
-    if ((!rst_n && pipe_reset_age >= RESET_ENTRY) || (rst_n && pipe_run_age <= RESET_EXIT)) begin
+    // A pulse shorter than the entry margin has no window to check.
+    if ((!rst_n && pipe_reset_age >= RESET_ENTRY) ||
+        (rst_n && pipe_run_age <= RESET_EXIT && pipe_reset_len + pipe_run_age >= RESET_ENTRY)) begin
       if (source_ready != '0) begin
         report($sformatf("ip ready high while the pipe is in reset (tpl, pred, res, desc: %b)", source_ready));
       end
@@ -582,8 +594,8 @@ module ats_tb;
     if (reg_reset_age >= REG_ENTRY && reg_ack) begin
       report("reg_ack high while reg_rst_n is low");
     end
-    if (pipe_reset_reg >= REG_ENTRY && reg_ack && !ack_before) begin
-      report("reg_ack rose while rst_n is low");
+    if (pipe_reset_reg >= REG_ENTRY && reg_ack) begin
+      report("reg_ack high while rst_n is low");
     end
     if (reg_calm > REG_RECOVERY) begin
       if (reg_ack && !ack_before && !req_before) begin
@@ -798,7 +810,9 @@ module ats_tb;
     end
   endtask
 
-  task automatic op_bist(input logic refuse);
+  // A racing start releases units a set number of clk cycles after reg_req
+  // rises, so that they are offered while the controller looks for idle.
+  task automatic op_bist(input logic refuse, input logic either, input logic fail, input int units, input int delay);
     logic [31:0] status_before;
     logic [31:0] status;
     logic [31:0] cycles;
@@ -807,12 +821,16 @@ module ats_tb;
     logic        running_seen;
     logic        window_open;
     int          polls;
+    int          racing;
+    int unsigned request_cycle;
+    int unsigned look_cycle;                    // first edge with ip_desc_ready low after the request
+    logic        look_seen;
 
     segment_clean = 1'b0;
 
     // A refusal needs a unit that is taken and has not begun to leave.
     start = cycle;
-    if (refuse) begin
+    if (refuse && !either) begin
       while (!(source_unit[DESC] > sink_unit + 1 || (source_unit[DESC] > sink_unit && sink_beat == 0))) begin
         @(negedge clk);
         if (cycle - start > 20000) begin
@@ -822,10 +840,38 @@ module ats_tb;
     end
 
     reg_read(ADDR_BIST_STATUS, status_before);
-    reg_write(ADDR_BIST_CONTROL, 32'd1);
+    racing = released;
+    if (either) begin
+      if (units > unit_count || units <= released) begin
+        finish_fail($sformatf("a racing BIST start releases units up to %0d of %0d, from %0d", units, unit_count, released));
+      end
+      look_cycle = 0;
+      fork
+        reg_write(ADDR_BIST_CONTROL, 32'd1);
+        begin
+          @(posedge reg_req);
+          request_cycle = cycle;
+          repeat (delay) @(negedge clk);
+          released = units;
+        end
+        begin
+          @(posedge reg_req);
+          do begin
+            @(posedge clk);
+          end while (source_ready[DESC] && cycle - request_cycle < BIST_LOOK_LIMIT);
+          look_cycle = cycle;
+          look_seen = !source_ready[DESC];
+        end
+      join
+      if (!look_seen) begin
+        report($sformatf("ip_desc_ready still high %0d cycles after a BIST start", BIST_LOOK_LIMIT));
+      end
+    end else begin
+      reg_write(ADDR_BIST_CONTROL, 32'd1);
+    end
     start = cycle;
 
-    if (refuse) begin
+    if (refuse && !either) begin
       polls = 0;
       do begin
         reg_read(ADDR_BIST_STATUS, status);
@@ -855,7 +901,18 @@ module ats_tb;
       if (!running_seen && polls > BIST_START_POLLS) begin
         finish_fail($sformatf("BIST not running after %0d reads of BIST_STATUS, last %08h", polls, status));
       end
-      if (status[3] && !status_before[3]) begin
+      if (either && !running_seen && !status[0] && status[3] && polls >= BIST_RACE_POLLS) begin
+        if (status[1] != status_before[1]) begin
+          report("BIST done changed on a refused start");
+        end
+        if (!desc_taken[racing] || desc_time[racing] >= look_cycle) begin
+          report("BIST start refused although no descriptor was taken before the readies fell");
+        end
+        $display("BIST start with unit %0d released %0d cycles after the request: refused, readies low at %0d",
+                 racing, delay, look_cycle - request_cycle);
+        return;
+      end
+      if (!either && status[3] && !status_before[3]) begin
         finish_fail("BIST start refused while idle");
       end
       if (status[0]) begin
@@ -875,15 +932,93 @@ module ats_tb;
         finish_fail($sformatf("BIST not done after %0d cycles, BIST_STATUS %08h", BIST_TIMEOUT, status));
       end
     end
-    if (status[2]) begin
+    if (status[2] && !fail) begin
       report($sformatf("BIST reports a failing macro, BIST_STATUS %08h", status));
+    end
+    if (!status[2] && fail) begin
+      report($sformatf("BIST finds no failing macro, BIST_STATUS %08h", status));
+    end
+    if (either) begin
+      if (desc_taken[racing] && desc_time[racing] < look_cycle) begin
+        report("BIST ran although a descriptor was taken before the readies fell");
+      end
+      $display("BIST start with unit %0d released %0d cycles after the request: run, readies low at %0d",
+               racing, delay, look_cycle - request_cycle);
     end
 
     reg_read(ADDR_BIST_CYCLES, cycles);
-    if (cycles == 0 || cycles >= BIST_LIMIT) begin
-      report($sformatf("BIST_CYCLES %0d, not within 1 to %0d", cycles, BIST_LIMIT - 1));
+    if (cycles < BIST_MIN_CYCLES || cycles > BIST_MAX_CYCLES) begin
+      report($sformatf("BIST_CYCLES %0d, not within %0d to %0d", cycles, BIST_MIN_CYCLES, BIST_MAX_CYCLES));
     end
     $display("FIGURE bist_cycles %0d", cycles);
+  endtask
+
+  // With first_beat set the wait starts once the next output beat has left.
+  task automatic op_wait(input int cycles, input logic first_beat);
+    int unsigned seen;
+
+    seen = beats_checked;
+    while (first_beat && beats_checked == seen) begin
+      @(negedge clk);
+    end
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // rst_n falls while reg_ack of a write is high, and reg_req stays high
+  // through the reset until reg_ack returns, so a block that forgets the
+  // completed access performs it again.
+  task automatic op_ackreset(input logic [7:0] address, input logic [31:0] data, input int held);
+    int waited;
+
+    @(negedge reg_clk);
+    waited = 0;
+    while (reg_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        finish_fail($sformatf("reg_ack stayed high before an access to 0x%02h", address));
+      end
+    end
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        finish_fail($sformatf("no reg_ack for the write of 0x%02h", address));
+      end
+    end while (!reg_ack);
+
+    @(negedge clk);
+    restart_unit = released;
+    rst_n = 1'b0;
+    segment_clean = 1'b0;
+    repeat (held) @(negedge clk);
+    rst_n = 1'b1;
+
+    repeat (REG_RECOVERY) @(negedge reg_clk);
+    waited = 0;
+    while (!reg_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        report($sformatf("reg_ack did not return after rst_n with reg_req held for the write of 0x%02h", address));
+        break;
+      end
+    end
+    reg_req = 1'b0;
+
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        finish_fail($sformatf("reg_ack stayed high after the access to 0x%02h", address));
+      end
+    end while (reg_ack);
   endtask
 
   task automatic op_stall(input int length);
@@ -969,10 +1104,13 @@ module ats_tb;
           op_regreset(op[47:40], int'(op[39:32]), op[31:0]);
         end
         OP_BIST: begin
-          op_bist(op[0]);
+          op_bist(op[0], op[1], op[2], int'(op[47:32]), int'(op[15:8]));
+        end
+        OP_ACKRESET: begin
+          op_ackreset(op[47:40], op[31:0], int'(op[55:48]));
         end
         OP_WAIT: begin
-          repeat (int'(op[31:0])) @(negedge clk);
+          op_wait(int'(op[31:0]), op[32]);
         end
         OP_SKIP: begin
           skip_to = int'(op[31:0]);

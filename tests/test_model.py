@@ -9,6 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import ats_model as ats  # noqa: E402
+import gen_cases  # noqa: E402
 import gen_kernels  # noqa: E402
 
 
@@ -170,3 +171,42 @@ def test_case_check_fails_on_edited_file(tmp_path):
     result = run_script(ROOT / "model" / "gen_cases.py", "--check", "--out", tmp_path / "cases")
     assert result.returncode == 1
     assert "workload/ec.mem" in result.stdout
+
+
+# RACING BIST START
+def race_case(left):
+    case = gen_cases.Case("race", 1)
+    case.add([gen_cases.Unit(16, 0, 0, 0, 0), gen_cases.Unit(16, 0, 0, 2, 0, left=left)])
+    case.units(1)
+    case.drain()
+    return case
+
+
+def test_race_accepts_unit_without_neighbours():
+    case = race_case(left=False)
+    case.bist_race(1, 0)
+    assert case.words["ops"][-1] == (gen_cases.OP_BIST << 56) | (2 << 32) | 2
+
+
+def test_race_rejects_unit_that_reads_the_store():
+    case = race_case(left=True)
+    with pytest.raises(AssertionError, match="outcome of a BIST start"):
+        case.bist_race(1, 0)
+
+
+def test_race_rejects_outcome_dependent_read():
+    case = race_case(left=False)
+    case.bist_race(1, 0)
+    case.drain()
+    with pytest.raises(AssertionError, match="outcome of a BIST start"):
+        case.read(ats.REG_BIST_STATUS)
+    case.read_mask(ats.REG_BIST_STATUS, 0, ats.BIST_RUNNING)
+
+
+def test_ack_reset_needs_drained_pipe():
+    case = race_case(left=False)
+    case.ack_reset(ats.REG_QP, 7, 4)
+    assert case.model.read(ats.REG_QP) == ats.QP_RESET
+    case.units(1)
+    with pytest.raises(AssertionError, match="units in flight"):
+        case.ack_reset(ats.REG_QP, 7, 4)
