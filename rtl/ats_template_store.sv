@@ -135,10 +135,10 @@ module ats_template_store
   // ABOVE PORT
   // The write-back has the port first, and the template read waits for a
   // cycle in which no pair is written or read for a merge.
-  logic                above_ce [4];
-  logic                above_we [4];
-  logic [7:0]          above_addr [4];
-  logic [159:0]        above_wd [4];
+  logic [3:0]          above_ce;
+  logic [3:0]          above_we;
+  logic [3:0][7:0]     above_addr;
+  logic [3:0][159:0]   above_wd;
   logic                wb_above_busy;
 
   assign wb_above_busy = merge_read || rec_row_end;
@@ -192,7 +192,7 @@ module ats_template_store
   logic                left_ce;
   logic                left_we;
   logic [4:0]          left_addr;
-  logic [39:0]         left_wd [4];
+  logic [3:0][39:0]    left_wd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,10 +212,15 @@ module ats_template_store
     end
   end
 
+  // Slots are written under a compare, not at a computed offset. A netlist
+  // written out from a variable part-select selects at a negative offset,
+  // which the simulator reads wrongly.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (rec_left) begin
-        left_wd[b][SAMPLE_W * rec_left_slot +: SAMPLE_W] <= rec_data[SAMPLE_W * b +: SAMPLE_W];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (rec_left && rec_left_slot == 2'(slot)) begin
+          left_wd[b][SAMPLE_W * slot +: SAMPLE_W] <= rec_data[SAMPLE_W * b +: SAMPLE_W];
+        end
       end
     end
   end

@@ -11,73 +11,78 @@ module fakeregfile_32x46 (
   output logic [45:0] rdata_out
 );
 
-  // FAULT INJECTION
-  // A stuck cell is chosen by parameter or by plusargs:
-  // +stuck_macro=<hierarchical name of this instance> +stuck_addr=A +stuck_bit=B +stuck_value=V
-  // +stuck_after=R holds the cell good for its first R reads.
-  parameter bit         STUCK_ENABLE = 1'b0;
-  parameter int         STUCK_ADDR   = 0;
-  parameter int         STUCK_BIT    = 0;
-  parameter bit         STUCK_VALUE  = 1'b0;
+  logic [45:0] mem [32];
 
-  bit       stuck_enable;
-  int       stuck_addr;
-  int       stuck_bit;
-  bit       stuck_value;
-  int       stuck_after;
-  int       reads = 0;
-  string    stuck_name;
-  int       plus_value;
+  // FAULT INJECTION
+  // +stuck_macro=<instance path as %m prints it> +stuck_bit=B +stuck_value=V
+  // reads bit B of that instance as V, in every word or, with +stuck_addr=A,
+  // in word A only. +stuck_after=R holds the cell good for its first R reads
+  // after the model has seen the pins idle.
+  bit     stuck = 1'b0;
+  int     stuck_addr = -1;
+  int     stuck_bit = 0;
+  int     stuck_value = 0;
+  int     stuck_after = 0;
+  int     reads = 0;
+  string  stuck_macro;
 
   initial begin
-    stuck_enable = STUCK_ENABLE;
-    stuck_addr   = STUCK_ADDR;
-    stuck_bit    = STUCK_BIT;
-    stuck_value  = STUCK_VALUE;
-    stuck_after  = 0;
-    if ($value$plusargs("stuck_macro=%s", stuck_name)) begin
-      if (stuck_name == $sformatf("%m")) begin
-        stuck_enable = 1'b1;
-        if ($value$plusargs("stuck_addr=%d", plus_value))
-          stuck_addr = plus_value;
-        if ($value$plusargs("stuck_bit=%d", plus_value))
-          stuck_bit = plus_value;
-        if ($value$plusargs("stuck_value=%d", plus_value))
-          stuck_value = plus_value[0];
-        if ($value$plusargs("stuck_after=%d", plus_value))
-          stuck_after = plus_value;
-        $display("%m: cell %0d bit %0d stuck at %0d", stuck_addr, stuck_bit, stuck_value);
+    if ($value$plusargs("stuck_macro=%s", stuck_macro)) begin
+      stuck = (stuck_macro == $sformatf("%m"));
+      void'($value$plusargs("stuck_addr=%d", stuck_addr));
+      void'($value$plusargs("stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("stuck_value=%d", stuck_value));
+      void'($value$plusargs("stuck_after=%d", stuck_after));
+      if (stuck && stuck_addr < 0) begin
+        $display("%m: bit %0d stuck at %0d", stuck_bit, stuck_value[0]);
+      end else if (stuck) begin
+        $display("%m: word %0d bit %0d stuck at %0d", stuck_addr, stuck_bit, stuck_value[0]);
       end
     end
   end
 
-  // ARRAY
-  logic [45:0] memory [32];
-  logic [45:0] word;
-
+  // WRITE PORT
+  // A mask bit of 1 writes its data bit.
   always_ff @(posedge wclk) begin
-    if (wen_in)
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
   end
 
-  always_comb begin
-    word = memory[raddr_in];
-    if (stuck_enable && int'(raddr_in) == stuck_addr && reads >= stuck_after)
-      word[stuck_bit] = stuck_value;
-  end
+  // READ PORT
+  logic stuck_read;
+
+  assign stuck_read = stuck && (stuck_addr < 0 || stuck_addr == int'(raddr_in));
 
   always_ff @(posedge rclk) begin
-    if (ren_in)
-      rdata_out <= word;
-    if (ren_in && int'(raddr_in) == stuck_addr)
-      reads <= reads + 1;
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+      if (stuck_read && reads >= stuck_after) begin
+        rdata_out[stuck_bit] <= stuck_value[0];
+      end
+    end
   end
 
-  // Both ports run on one clock in this design, so a read of the word being
-  // written in the same cycle returns an undefined value in the macro.
+  // READ DURING WRITE
+  // A read of the word being written in the same cycle returns no defined
+  // data. Pins before reset hold random or unknown values, so the check and
+  // the read count start only after IDLE_EDGES clock edges with both enables
+  // low.
+  localparam int IDLE_EDGES = 4;
+
+  int idle_count = 0;
+
   always_ff @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in)
-      $error("%m: read and write of word %0d in one cycle", raddr_in);
+    if (idle_count < IDLE_EDGES) begin
+      idle_count <= (ren_in === 1'b0 && wen_in === 1'b0) ? idle_count + 1 : 0;
+    end else begin
+      if (ren_in === 1'b1 && stuck_read) begin
+        reads <= reads + 1;
+      end
+      if (ren_in === 1'b1 && wen_in === 1'b1 && (raddr_in == waddr_in) === 1'b1) begin
+        $error("%m: read and write of word %0d in one cycle", raddr_in);
+      end
+    end
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Simulation model of the fakeregfile_64x64 macro.
+// Simulation model of the fakeregfile_64x64 two-port register file.
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -14,9 +14,11 @@ module fakeregfile_64x64 (
   logic [63:0] mem [64];
 
   // FAULT INJECTION
-  // +stuck_macro=<instance path as %m prints it> +stuck_bit=N +stuck_value=V
-  // holds one bit of every word of that instance at V.
+  // +stuck_macro=<instance path as %m prints it> +stuck_bit=B +stuck_value=V
+  // reads bit B of that instance as V, in every word or, with +stuck_addr=A,
+  // in word A only.
   bit     stuck = 1'b0;
+  int     stuck_addr = -1;
   int     stuck_bit = 0;
   int     stuck_value = 0;
   string  stuck_macro;
@@ -24,8 +26,14 @@ module fakeregfile_64x64 (
   initial begin
     if ($value$plusargs("stuck_macro=%s", stuck_macro)) begin
       stuck = (stuck_macro == $sformatf("%m"));
+      void'($value$plusargs("stuck_addr=%d", stuck_addr));
       void'($value$plusargs("stuck_bit=%d", stuck_bit));
       void'($value$plusargs("stuck_value=%d", stuck_value));
+      if (stuck && stuck_addr < 0) begin
+        $display("%m: bit %0d stuck at %0d", stuck_bit, stuck_value[0]);
+      end else if (stuck) begin
+        $display("%m: word %0d bit %0d stuck at %0d", stuck_addr, stuck_bit, stuck_value[0]);
+      end
     end
   end
 
@@ -41,15 +49,24 @@ module fakeregfile_64x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
-      if (stuck) begin
+      if (stuck && (stuck_addr < 0 || stuck_addr == int'(raddr_in))) begin
         rdata_out[stuck_bit] <= stuck_value[0];
       end
     end
   end
 
-  // A read of the word being written in the same cycle returns no defined data.
+  // READ DURING WRITE
+  // A read of the word being written in the same cycle returns no defined
+  // data. Pins before reset hold random or unknown values, so the check
+  // starts only after IDLE_EDGES clock edges with both enables low.
+  localparam int IDLE_EDGES = 4;
+
+  int idle_count = 0;
+
   always_ff @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (idle_count < IDLE_EDGES) begin
+      idle_count <= (ren_in === 1'b0 && wen_in === 1'b0) ? idle_count + 1 : 0;
+    end else if (ren_in === 1'b1 && wen_in === 1'b1 && (raddr_in == waddr_in) === 1'b1) begin
       $error("%m: read and write of word %0d in one cycle", raddr_in);
     end
   end

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-OUT=build/lane/unit
+OUT=${LANE_BUILD:-build/lane/unit}
 THREADS=${THREADS:-4}
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL="rtl/ats_pkg.sv rtl/ats_kernel_pkg.sv rtl/ats_clock_gate.sv rtl/ats_lockup.sv
@@ -53,13 +53,32 @@ else
   status=1
 fi
 
+# One cell, word 41 bit 12 of intermediate bank 1 (macro 1), reads as 0.
+# The fail bit must rise only after the first read of that word.
+cell=(+stuck_macro=$RAM[1].u_ram.u_ram +stuck_addr=41 +stuck_bit=12 +stuck_value=0)
+if run bist_cell +bist_only "${cell[@]}" +expect_stuck_macro=1 +expect_stuck_addr=41; then
+  echo "PASS  bist_cell"
+else
+  tail -n 25 "$OUT/bist_cell.log"
+  echo "FAIL  bist_cell"
+  status=1
+fi
+
 # CHECKS SEEN TO FAIL
-# The same stuck bit without telling the testbench, and one wrong expected
-# level word, must both be reported.
+# The same stuck bit without telling the testbench, the stuck cell expected
+# one word early, and one wrong expected level word must all be reported.
 if ! run bist_unexpected +bist_only "${stuck[@]}" && grep -q "ERROR.*bist_fail" "$OUT/bist_unexpected.log"; then
   echo "PASS  bist_unexpected (failed as it must)"
 else
   echo "FAIL  bist_unexpected: the stuck bit went unnoticed"
+  status=1
+fi
+
+if ! run bist_cell_moved +bist_only "${cell[@]}" +expect_stuck_macro=1 +expect_stuck_addr=40 \
+   && grep -q "ERROR.*bist_fail" "$OUT/bist_cell_moved.log"; then
+  echo "PASS  bist_cell_moved (failed as it must)"
+else
+  echo "FAIL  bist_cell_moved: a fail bit from the wrong word went unnoticed"
   status=1
 fi
 

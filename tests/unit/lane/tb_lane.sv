@@ -260,6 +260,7 @@ module tb_lane
   // The reference keeps the sticky bits. A read that sees the stuck bit
   // differ from the background sets the macro's bit BIST_LAT cycles later.
   int   stuck_macro = -1;
+  int   stuck_addr = -1;                          // every word
   int   stuck_value = 0;
   logic [3:0] fail_model = '0;
   logic [3:0] fail_at [int];
@@ -284,7 +285,8 @@ module tb_lane
     bist_data  <= value;
     bist_addr  <= 8'(addr);
     bist_group <= 2'(group);
-    if (!write && group == BIST_GROUP_64 && stuck_macro >= 0 && value != 1'(stuck_value)) begin
+    if (!write && group == BIST_GROUP_64 && stuck_macro >= 0 && value != 1'(stuck_value)
+        && (stuck_addr < 0 || addr == stuck_addr)) begin
       logic [3:0] bits;
       bits = fail_at.exists(cycle + BIST_LAT) ? fail_at[cycle + BIST_LAT] : '0;
       bits[stuck_macro] = 1'b1;
@@ -359,6 +361,7 @@ module tb_lane
     end
     void'($value$plusargs("units=%d", unit_count));
     void'($value$plusargs("expect_stuck_macro=%d", stuck_macro));
+    void'($value$plusargs("expect_stuck_addr=%d", stuck_addr));
     void'($value$plusargs("stuck_value=%d", stuck_value));
     bist_only = $test$plusargs("bist_only");
     first_unit = 0;
@@ -374,14 +377,16 @@ module tb_lane
           packer_stop();
         end
 
-        // A reset in the middle of a unit drops it. The next unit is sent in
-        // the first cycle in which the lane takes commands again.
-        if (u == unit_count / 2) begin
+        // A reset in the middle of a unit drops it. The second reset comes
+        // while the quantizer holds levels, 40 cycles into an 8x8 unit or 100
+        // into a 16x16 one. The next unit is sent in the first cycle in which
+        // the lane takes commands again.
+        if (u == unit_count / 2 || u == unit_count / 2 + 1) begin
           packer_stop();
           fork
             run_unit(u);
           join_none
-          repeat (40) @(negedge clk);
+          repeat ((u == unit_count / 2 || !unit_mem[u][4]) ? 40 : 100) @(negedge clk);
           disable fork;
           cand_valid <= 1'b0;
           res_valid <= 1'b0;
