@@ -45,6 +45,10 @@ STATUS_FILLING = 0x1
 # beyond the 28 beats of a 16x16 unit
 FAULT = (32, 30)
 
+# Stuck cell of the bist_fault_lane run: macro 26 (lane 3, level bank 0),
+# word 50, beyond the 16 beats of the 8x8 units that follow
+FAULT_LANE = (26, 50)
+
 # Backpressure phases
 PHASE_UNITS = 8
 LONG_STALL = 700
@@ -693,6 +697,23 @@ def bist_fault():
     return case
 
 
+def bist_fault_lane():
+    case = Case("bist_fault_lane", 11)
+    case.add(quad(18, 3, 0, 0, 4, always))
+
+    # The run's plusargs hold one cell of lane 3's first level bank stuck at
+    # 1 in a word that no 8x8 unit uses.
+    case.bist(refuse=False, fault=FAULT_LANE)
+    case.read_mask(ats.REG_BIST_STATUS, ats.BIST_DONE | ats.BIST_FAIL, 0x7)
+    for addr in (ats.REG_BIST_FAIL_LO, ats.REG_BIST_FAIL_HI, ats.REG_BIST_FIRST):
+        case.read(addr)
+    case.units(len(case.plan))
+    case.drain()
+    case.read(ats.REG_UNIT_COUNT)
+    case.end()
+    return case
+
+
 def edges():
     case = Case("edges", 9)
     last_ctu = ats.PICTURE_WIDTH // ats.CTU_SIZE - 1
@@ -745,7 +766,7 @@ def edges():
     return case
 
 
-RUNS = [workload, mixed, backpressure, qp_lambda, reset, regreset, regmap, bist, bist_fault, edges]
+RUNS = [workload, mixed, backpressure, qp_lambda, reset, regreset, regmap, bist, bist_fault, bist_fault_lane, edges]
 
 README = """Bench cases
 ===========
@@ -779,6 +800,7 @@ SUMMARY = {
     "regmap": "every register, saturation, hold, unit count clear, status while filling",
     "bist": "start refused while busy, a run, units on an empty store, starts racing a unit",
     "bist_fault": "a run that finds a stuck cell in prediction buffer 0, then units",
+    "bist_fault_lane": "a run that finds a stuck cell in lane 3's first level bank, then 8x8 units",
     "edges": "picture edges, CTU row boundary, extreme samples, QP 0 and 51, probes",
 }
 

@@ -58,6 +58,12 @@ for level in ats_lane ats_template ats_top; do
   signoff_step "bench_$level" run "signoff/$level.toml" --only lock,design,bench
 done
 
+signoff_step mutants_ats_top run signoff/ats_top.toml --only mutants -j "$THREADS" --out build/signoff/ats_top_mutants
+
+# OWN SIMULATIONS
+step bist_faults 1200 python3 scripts/bist_faults.py
+step fourstate 600 bash scripts/fourstate.sh
+
 # FLOW AT FULL SIZE
 step synth 3600 make synth-all
 step place_partitions 7200 make -j2 lane-place template-place
@@ -67,6 +73,11 @@ step place_top 7200 make top-place
 for level in ats_lane ats_template ats_top; do
   step "sram_pins_$level" 600 python3 scripts/check_sram_pins.py "build/$level/synth.v"
   step "floorplan_$level" 600 python3 scripts/check_floorplan.py --level "$level" "build/$level/place.def"
+done
+
+step scan_shift 1200 python3 scripts/scan_shift.py
+for level in ats_lane ats_template ats_top; do
+  step "equiv_$level" 3600 bash tools/equiv.sh "$level"
 done
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
