@@ -14,7 +14,8 @@ MACROS   := fakeregfile_64x64 fakeram_256x128 fakeram7_256x32 fakeram_32x46 fake
 PARTITIONS_ats_top := ats_lane ats_template
 BLACKBOXES_ats_top := $(PARTITIONS_ats_top)
 ABSTRACTS_ats_top  := $(foreach p,$(PARTITIONS_ats_top),$(BUILD)/$(p)/$(p).lef \
-                        $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib)
+                        $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_typ.lib $(BUILD)/$(p)/$(p)_fast.lib)
+LAYOUTS_ats_top    := $(foreach p,$(PARTITIONS_ats_top),$(BUILD)/$(p)/final.gds)
 
 # The functional constraints time synthesis and layout. The cost predictor
 # and the multiplier array that it shares with the inverse transform are
@@ -30,21 +31,29 @@ CONSTRAINTS := $(wildcard constraints/*)
 FLOW_COMMON = flow/setup.tcl flow/$*/settings.tcl $(CONSTRAINTS)
 
 # TARGETS
-.PHONY: synth-all place-all pictures-all
+.PHONY: synth-all place-all route-all gds-all views pictures-all
 synth-all: $(foreach l,$(LEVELS) $(COUNTED_ALONE),$(BUILD)/$(l)/synth.v)
 place-all: $(foreach l,$(LEVELS),$(BUILD)/$(l)/place.odb)
-pictures-all: $(foreach l,$(LEVELS),$(BUILD)/$(l)/floorplan.png $(BUILD)/$(l)/place.png)
+route-all: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.def)
+gds-all: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds)
+pictures-all: $(foreach l,$(LEVELS),$(BUILD)/$(l)/floorplan.png $(BUILD)/$(l)/place.png $(BUILD)/$(l)/final.png)
 
 define short_targets
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global-place $(1)-stitch $(1)-place $(1)-abstract $(1)-pictures
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global-place $(1)-stitch $(1)-place $(1)-clock-tree \
+        $(1)-global-route $(1)-route $(1)-gds $(1)-abstract $(1)-views $(1)-pictures
 $(1)-synth:        $(BUILD)/$(2)/synth.v
 $(1)-floorplan:    $(BUILD)/$(2)/floorplan.odb
 $(1)-scan:         $(BUILD)/$(2)/scan.odb
 $(1)-global-place: $(BUILD)/$(2)/global_place.odb
 $(1)-stitch:       $(BUILD)/$(2)/stitch.odb
 $(1)-place:        $(BUILD)/$(2)/place.odb
+$(1)-clock-tree:   $(BUILD)/$(2)/clock_tree.odb
+$(1)-global-route: $(BUILD)/$(2)/global_route.odb
+$(1)-route:        $(BUILD)/$(2)/final.def
+$(1)-gds:          $(BUILD)/$(2)/final.gds
 $(1)-abstract:     $(BUILD)/$(2)/$(2).lef
-$(1)-pictures:     $(BUILD)/$(2)/floorplan.png $(BUILD)/$(2)/place.png
+$(1)-views:        $(BUILD)/views/$(2)/$(2).gds
+$(1)-pictures:     $(BUILD)/$(2)/floorplan.png $(BUILD)/$(2)/place.png $(BUILD)/$(2)/final.png
 endef
 $(eval $(call short_targets,lane,ats_lane))
 $(eval $(call short_targets,template,ats_template))
@@ -82,7 +91,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 # a DEF beside it.
 layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow STAGE_INPUT=$(3) SDC_FILE=$(call sdc,$(1)) \
          MACROS='$(MACROS)' PARTITIONS='$(PARTITIONS_$(1))' \
-         $(call place_and_route,flow/$(2).tcl,$(BUILD)/$(1)/$(2).log) || $(call failed,$(BUILD)/$(1)/$(2).log)
+         $(call place_and_route,flow/$(2).tcl,$(BUILD)/$(1)/$(2)$(4).log) || $(call failed,$(BUILD)/$(1)/$(2)$(4).log)
 
 $(BUILD)/%/floorplan.hash: $(BUILD)/%/synth.v $$(ABSTRACTS_$$*) FORCE
 	@$(call stamp,$(BUILD)/$*/synth.v $(ABSTRACTS_$*) $(FLOW_COMMON) tools/flow.mk \
@@ -121,22 +130,102 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.hash
 	@$(call layout,$*,detail_place,$(BUILD)/$*/stitch.odb)
 	@cat $(BUILD)/$*/place.rpt
 
+# Behind the clock tree the constraints are read with the tree built. The
+# lane's tree is delayed at its root to the template's mean latency.
+CLOCK_REFERENCE_ats_lane := $(BUILD)/ats_template/clock_tree.rpt
+
+$(BUILD)/%/clock_tree.hash: $(BUILD)/%/place.odb $$(CLOCK_REFERENCE_$$*) FORCE
+	@$(call stamp,$< $(CLOCK_REFERENCE_$*) $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/clock_tree.tcl)
+
+$(BUILD)/%/clock_tree.rpt: $(BUILD)/%/clock_tree.odb ;
+
+$(BUILD)/%/clock_tree.odb: $(BUILD)/%/clock_tree.hash
+	@echo "clock tree: $*"
+	@$(call layout,$*,clock_tree,$(BUILD)/$*/place.odb)
+	@cat $(BUILD)/$*/clock_tree.rpt
+
+$(BUILD)/%/global_route.hash: $(BUILD)/%/clock_tree.odb FORCE
+	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/global_route.tcl)
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.hash
+	@echo "global route: $*"
+	@CLOCK_TREE_BUILT=1 $(call layout,$*,global_route,$(BUILD)/$*/clock_tree.odb)
+	@cat $(BUILD)/$*/global_route.rpt
+
+$(BUILD)/%/route.hash: $(BUILD)/%/global_route.odb FORCE
+	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/detail_route.tcl)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.hash
+	@echo "detailed route: $*"
+	@CLOCK_TREE_BUILT=1 $(call layout,$*,detail_route,$(BUILD)/$*/global_route.odb)
+	@cat $(BUILD)/$*/detail_route.rpt
+
+# The routed design with its extracted wires, netlist and constraints.
+$(BUILD)/%/final.hash: $(BUILD)/%/route.odb FORCE
+	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/final.tcl)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.hash
+	@echo "final: $*"
+	@CLOCK_TREE_BUILT=1 $(call layout,$*,final,$(BUILD)/$*/route.odb)
+	@cat $(BUILD)/$*/final.rpt
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.sdc $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
 $(BUILD)/%.def: $(BUILD)/%.odb ;
 
+# GDS
+# The standard cells' layouts and the partitions' own GDS are merged into
+# the DEF. The memories have no layout and stay empty cells.
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/%/gds.hash: $(BUILD)/%/final.def $$(LAYOUTS_$$*) FORCE
+	@$(call stamp,$< $(LAYOUTS_$*) $(ABSTRACTS_$*) flow/gds_merge.py,$(MACROS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.hash
+	@echo "gds: $*"
+	@klayout -zz -r flow/gds_merge.py -rd design=$* -rd def_file=$(BUILD)/$*/final.def \
+	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(CELL_LEFS) $(filter %.lef,$(ABSTRACTS_$*)))" \
+	  -rd gds_files="$(abspath $(CELL_GDS) $(LAYOUTS_$*))" \
+	  -rd allow_empty='fake.*' -rd out_file=$@ > $(BUILD)/$*/gds.log 2>&1 || $(call failed,$(BUILD)/$*/gds.log)
+
 # ABSTRACTS
-# A partition's LEF, and a Liberty view for each corner written in a
-# session of its own, so that no corner's delays leak into another's view.
-$(BUILD)/%/abstract.hash: $(BUILD)/%/place.odb FORCE
-	@$(call stamp,$< $(FLOW_COMMON) flow/abstract.tcl)
+# A level's LEF, and a Liberty view for each corner written in a session of
+# its own from the routed design, so that no corner's delays leak into
+# another's view.
+$(BUILD)/%/abstract.hash: $(BUILD)/%/final.odb FORCE
+	@$(call stamp,$< $(BUILD)/$*/final.spef $(FLOW_COMMON) flow/report.tcl flow/abstract.tcl)
 
-PARTITION_LEFS := $(foreach p,$(PARTITIONS_ats_top),$(BUILD)/$(p)/$(p).lef)
+LEVEL_LEFS := $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef)
 
-$(PARTITION_LEFS): $(BUILD)/%.lef: $(BUILD)/$$(*F)/abstract.hash
+$(LEVEL_LEFS): $(BUILD)/%.lef: $(BUILD)/$$(*F)/abstract.hash
 	@echo "abstract: $(*F)"
-	@CORNER=fast $(call layout,$(*F),abstract,$(BUILD)/$(*F)/place.odb)
-	@CORNER=slow $(call layout,$(*F),abstract,$(BUILD)/$(*F)/place.odb)
+	@for corner in fast typ slow; do \
+	  CORNER=$$corner CLOCK_TREE_BUILT=1 $(call layout,$(*F),abstract,$(BUILD)/$(*F)/final.odb,_$$corner); \
+	done
 
-$(BUILD)/%_slow.lib $(BUILD)/%_fast.lib: $(BUILD)/%.lef ;
+$(BUILD)/%_slow.lib $(BUILD)/%_typ.lib $(BUILD)/%_fast.lib: $(BUILD)/%.lef ;
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of
+# every level, under the level's name.
+define level_views
+$(BUILD)/views/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	@cp $(BUILD)/$(1)/final.gds $$@
+	@cp $(BUILD)/$(1)/$(1).lef $(foreach c,slow typ fast,$(BUILD)/$(1)/$(1)_$(c).lib) $$(@D)/
+	@cp $(BUILD)/$(1)/final.v $$(@D)/$(1).v
+	@cp $(BUILD)/$(1)/final.spef $$(@D)/$(1).spef
+	@cp $(BUILD)/$(1)/final.sdc $$(@D)/$(1).sdc
+	@echo "views: $$(@D)"
+endef
+$(foreach l,$(LEVELS),$(eval $(call level_views,$(l))))
+
+views: $(foreach l,$(LEVELS),$(BUILD)/views/$(l)/$(l).gds)
 
 # PICTURES
 # Drawn by OpenROAD from the DEF, with the supply grid on the floorplan only.

@@ -8,6 +8,16 @@ set block [ord::get_db_block]
 # out of port buffering, so repair builds their trees.
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# The ports held by case analysis in the functional mode get no buffer from
+# buffer_ports, so each gets one at its pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach name $case_ports {
+  set box [[$block findBTerm $name] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $name]]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location $location -buffer_name port_buffer_$name -net_name ${name}_port
+}
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 
 # SETUP

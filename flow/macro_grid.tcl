@@ -20,17 +20,32 @@ proc straps_cross {left width} {
   return 1
 }
 
-# Places a macro with its lower left corner near (x, y) in microns: on the
-# first row at or above y, and shifted by whole sites until both nets' M5
-# straps cross its rails. Returns the macro's top edge, for stacking.
+# Places a macro with its lower left corner near (x, y) in microns: at the
+# first M4 track step at or above y, and shifted by whole sites until both
+# nets' M5 straps cross its rails. Returns where the next macro of a stack
+# may start.
+#
+# Every fakeram pin is an M4 stub of 24 nm at the pin edge, centred 12 nm
+# above a multiple of 48 nm from the macro's origin, as the M4 tracks are
+# from the die's. The origin therefore goes on a multiple of 48 nm, and only
+# R0 and MY keep the pins there; on rows of 270 nm the pins miss their
+# tracks and the router finds no access to them. A macro stacked on another
+# keeps a gap that clears the spacing of their M4 supply rails.
+set m4_pitch 0.048
+set stack_gap 0.1
+
 proc place_on_straps {inst x y orient} {
-  global core_margin core_height row_height site_width
+  global core_margin core_height site_width m4_pitch stack_gap
+  if {$orient ni {R0 MY}} {
+    error "[$inst getName]: $orient takes the pins off the M4 tracks"
+  }
   set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
   set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set row [expr {int(ceil(($y - $core_margin) / $row_height - 1e-6))}]
-  set top_row [expr {int(floor(($core_height - $height) / $row_height + 1e-6))}]
-  set y [expr {$core_margin + max(0, min($row, $top_row)) * $row_height}]
+  set low    [expr {int(ceil($core_margin / $m4_pitch - 1e-6))}]
+  set high   [expr {int(floor(($core_margin + $core_height - $height) / $m4_pitch + 1e-6))}]
+  set step   [expr {int(ceil($y / $m4_pitch - 1e-6))}]
+  set y [expr {max($low, min($step, $high)) * $m4_pitch}]
   set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
   foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
     set left [expr {$x + $step * $site_width}]
@@ -38,7 +53,7 @@ proc place_on_straps {inst x y orient} {
       place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $orient -exact
       $inst setPlacementStatus FIRM
       reserve_hold_room $inst $left $y $width $height $orient
-      return [expr {$y + $height}]
+      return [expr {$y + $height + $stack_gap}]
     }
   }
   error "no place on the strap grid for [$inst getName] near $x"

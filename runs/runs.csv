@@ -28,3 +28,16 @@ place_8,ats_top,place,-420.9,-30365.4,,,,,,first_placement.rst
 place_9,ats_top,place,-62.3,-3183.1,-4.5,,,4051,18545,first_placement.rst
 place_10,ats_top,place,-125.6,-4462.7,-4.7,,,4127,18855,first_placement.rst
 place_11,ats_top,place,-40.5,-343.7,-4.6,,,4164,19259,first_placement.rst
+route_1,ats_lane,global_route,6.7,0,11.1,3,,10223,64365,first_route.rst
+route_2,ats_lane,detail_route,1.4,0,5.7,,1,10241,64688,first_route.rst
+route_3,ats_lane,final,7.6,0,10.3,,0,10264,64819,first_route.rst
+route_4,ats_lane,final,1.2,0,7.5,,0,10541,67096,first_route.rst
+route_1,ats_template,global_route,-145.2,-18902.0,0.8,779,,22871,109688,first_route.rst
+route_2,ats_template,detail_route,-151.6,-165646.5,0.9,331,8,22667,109046,first_route.rst
+route_3,ats_template,final,-52.2,-28819.8,-4.2,84,0,22702,107937,first_route.rst
+route_5,ats_lane,final,3.8,0,6.9,,0,10480,65808,first_route.rst
+route_6,ats_lane,final,2.3,0,2.1,2,0,10345,64968,first_route.rst
+route_1,ats_top,detail_route,-87.6,-5337.8,8.6,3,2,105296,24759,first_route.rst
+route_7,ats_lane,final,3.9,0,4.7,2,0,10400,64995,first_route.rst
+route_5,ats_template,final,-19.3,-700.7,-0.9,136,0,22839,107638,first_route.rst
+route_2,ats_top,final,-78.3,-5170.8,4.6,4,0,105300,25102,first_route.rst

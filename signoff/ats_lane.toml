@@ -45,6 +45,17 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["g_scan*"]
+reason = "one lockup latch ends each of the 32 scan segments, so shift paths between levels tolerate their clock skew"
+
+[[allow]]
+what = "unread_input"
+names = ["bist_addr[6]", "bist_addr[7]"]
+reason = "the lane's register files are 64 words deep, while the BIST address is 8 bits wide for the 256-word group"
+
 # SCAN
 
 [[inserted]]

@@ -45,6 +45,12 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["g_scan*"]
+reason = "one lockup latch ends each of the 32 scan segments, so shift paths between levels tolerate their clock skew"
+
 # SCAN
 
 [[inserted]]

@@ -13,3 +13,30 @@ set pin_ver_layers   M5
 # PLACEMENT
 set place_density    0.68
 set place_padding    1
+set case_ports       {scan_en}     ;# held by case analysis in the functional mode
+
+# CLOCK TREE
+# Strong buffers and large clusters keep the tree shallow. The limits are
+# at SS, where the clock pins' slew of 60 ps is about 40 ps at TT.
+set clock_root_buffer      BUFx24_ASAP7_75t_R
+set clock_buffers          {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_cluster_size     32
+set clock_cluster_diameter 50           ;# um
+set clock_buffer_distance  100          ;# um
+set clock_max_slew         60           ;# ps
+set clock_max_skew         30           ;# ps, so that port registers stay near the mean arrival
+set sram_clock_buffer      BUFx12f_ASAP7_75t_R ;# one for each SRAM clock pin, beside a leaf of the tree
+set clock_delay_buffer     BUFx4_ASAP7_75t_R
+set clock_latency_of       ats_template ;# level whose mean latency at SS the root delay matches
+
+# REPAIR
+set setup_margin           0
+set hold_margin            6            ;# ps, for flat timing, which reads hold 4 to 6 ps worse inside a partition
+set hold_cells             {HB*xp67_ASAP7_75t_R}
+set repair_slvt           0            ;# 1 lets repair behind the placement take SLVT cells
+set slvt_cap               27           ;# percent of the cells; the limit is 28
+set slvt_swap_slack        25           ;# ps of setup slack that an SLVT cell needs to go back to LVT
+
+# ROUTING
+set route_adjustment       0.25
+set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -19,8 +19,10 @@ lassign [size_of $wide(0)] wide_width wide_height
 lassign [size_of $narrow(0)] narrow_width narrow_height
 set pair_width [expr {$wide_width + $pair_channel + $narrow_width}]
 
+# The two pairs of an edge stand back to back, with a gap that keeps the
+# macros' obstructions apart when the strap grid shifts them by a few sites.
 foreach {row slot edge} {0 0 north 1 1 north 2 0 south 3 1 south} {
-  set x [expr {$core_center - $pair_width + $slot * $pair_width}]
+  set x [expr {$core_center - $pair_width - $pair_gap / 2 + $slot * ($pair_width + $pair_gap)}]
   if {$edge eq "north"} {
     set wide_y   [expr {$core_top - $wide_height}]
     set narrow_y [expr {$core_top - $narrow_height}]
@@ -37,15 +39,19 @@ foreach {row slot edge} {0 0 north 1 1 north 2 0 south 3 1 south} {
 }
 
 # LEFT COLUMNS
-# The four left-column macros stand in a stack at the middle of the east
-# half, facing east towards the ranker and the candidate pins.
+# The four left-column macros stand in a stack flush with the east edge at
+# its middle, facing west towards the ranker. In the middle of the east
+# half, where they stood first, the multiplier array's wires had to pass
+# round them, and global routing overflowed at the stack's corners.
 set columns [find_macros {^u_store\.g_left\[[0-3]\]\.}]
 lassign [size_of [lindex $columns 0]] column_width column_height
-set x [expr {$core_center + $pair_width / 2}]
-set y [expr {$core_middle - [llength $columns] * $column_height / 2}]
+set x [expr {$core_right - $column_width}]
+set column_low [expr {$core_middle - [llength $columns] * $column_height / 2}]
+set y $column_low
 foreach column $columns {
-  set y [place_on_straps $column $x $y MY]
+  set y [place_on_straps $column $x $y R0]
 }
+set column_high $y
 
 # PINS
 # Streams from the input buffers and the scan inputs enter from the west;
@@ -63,3 +69,4 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
+lappend pin_excludes -exclude right:[expr {$column_low - 2}]-[expr {$column_high + 2}]

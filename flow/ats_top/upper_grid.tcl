@@ -15,6 +15,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # The core's M7 straps run on over the partitions and drop onto their M6
-# supply pins.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ats_lane ats_template}
+# supply pins. The top's own straps below M7 stop short of a partition by
+# a halo, since a strap that ended at its edge broke the spacing to the
+# partition's obstructions at the template's corner.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ats_lane ats_template} \
+  -halo [list $partition_halo $partition_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
