@@ -120,8 +120,17 @@ module ats_sram_rf32x46 (
 
   // SELECT SETTLING
   // The select paths are timed as a ten-cycle multicycle, so the macro must
-  // see no access in the nine cycles after the select changes.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // see no access in the nine cycles after the select changes. The check
+  // starts at the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ((bist_sel_q != $past(bist_sel_q, 1))
      || ($past(bist_sel_q, 1) != $past(bist_sel_q, 2))
      || ($past(bist_sel_q, 2) != $past(bist_sel_q, 3))
@@ -133,5 +142,6 @@ module ats_sram_rf32x46 (
      || ($past(bist_sel_q, 8) != $past(bist_sel_q, 9)))
     |-> (!macro_ren && !macro_wen))
     else $error("macro access while the BIST select settles");
+`endif
 
 endmodule

@@ -66,8 +66,17 @@ module ats_sram_sp256x128 (
 
   // SELECT SETTLING
   // The select paths are timed as a ten-cycle multicycle, so the macro must
-  // see no access in the nine cycles after the select changes.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // see no access in the nine cycles after the select changes. The check
+  // starts at the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ((bist_en != $past(bist_en, 1))
      || ($past(bist_en, 1) != $past(bist_en, 2))
      || ($past(bist_en, 2) != $past(bist_en, 3))
@@ -79,5 +88,6 @@ module ats_sram_sp256x128 (
      || ($past(bist_en, 8) != $past(bist_en, 9)))
     |-> (!ram_ce))
     else $error("macro access while the BIST select settles");
+`endif
 
 endmodule
