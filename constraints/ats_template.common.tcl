@@ -21,22 +21,23 @@ set_load 10 [all_outputs]
 # Every input and output is registered at its pin. Inputs arrive by 65% of
 # the period and outputs leave by 35%, and the top's wire takes the rest.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+set outside_max [at_corner_mean clk max]
+set outside_min [at_corner_mean clk min]
 set period [get_property [get_clocks clk] period]
 set scan_inputs [get_ports {scan_in* scan_en}]
 set scan_outputs [get_ports scan_out*]
 set data_inputs [delete_from_list [all_inputs -no_clocks] $scan_inputs]
 set data_outputs [delete_from_list [all_outputs] $scan_outputs]
 
-set_input_delay {*}$outside -max [expr {0.65 * $period}] $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max [expr {0.65 * $period}] $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+set_input_delay {*}$outside_max -max [expr {0.65 * $period}] $data_inputs
+set_input_delay {*}$outside_min -min 0 $data_inputs
+set_output_delay {*}$outside_max -max [expr {0.65 * $period}] $data_outputs
+set_output_delay {*}$outside_min -min 0 $data_outputs
 
 # SCAN
 # A segment ends in a lockup latch that opens at half period, so the link to
 # the next segment leaves by 70% and arrives by 80%.
-set_input_delay {*}$outside -max [expr {0.80 * $period}] $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.30 * $period}] $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_input_delay {*}$outside_max -max [expr {0.80 * $period}] $scan_inputs
+set_input_delay {*}$outside_min -min 0 $scan_inputs
+set_output_delay {*}$outside_max -max [expr {0.30 * $period}] $scan_outputs
+set_output_delay {*}$outside_min -min 0 $scan_outputs

@@ -18,20 +18,21 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+set outside_max [at_corner_mean clk max]
+set outside_min [at_corner_mean clk min]
 set period [get_property [get_clocks clk] period]
 
 # INTRA PREDICTOR, WEST
-set_input_delay {*}$outside -max 285 [get_ports -filter "direction == input" ip_*]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" ip_*]
-set_output_delay {*}$outside -max 285 [get_ports -filter "direction == output" ip_*]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" ip_*]
+set_input_delay {*}$outside_max -max 285 [get_ports -filter "direction == input" ip_*]
+set_input_delay {*}$outside_min -min 0 [get_ports -filter "direction == input" ip_*]
+set_output_delay {*}$outside_max -max 285 [get_ports -filter "direction == output" ip_*]
+set_output_delay {*}$outside_min -min 0 [get_ports -filter "direction == output" ip_*]
 
 # ENTROPY CODER, EAST
-set_input_delay {*}$outside -max 355 [get_ports -filter "direction == input" ec_*]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" ec_*]
-set_output_delay {*}$outside -max 355 [get_ports -filter "direction == output" ec_*]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" ec_*]
+set_input_delay {*}$outside_max -max 355 [get_ports -filter "direction == input" ec_*]
+set_input_delay {*}$outside_min -min 0 [get_ports -filter "direction == input" ec_*]
+set_output_delay {*}$outside_max -max 355 [get_ports -filter "direction == output" ec_*]
+set_output_delay {*}$outside_min -min 0 [get_ports -filter "direction == output" ec_*]
 
 # REGISTER PORT, NORTH
 # In test mode the register port registers take clk through the test clock mux.
@@ -40,19 +41,20 @@ if {[llength [get_clocks -quiet reg_clk]]} {
 } else {
   set register_clock clk
 }
-set register_outside [at_mean_arrival $register_clock]
-set_input_delay {*}$register_outside -max 2500 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay {*}$register_outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_output_delay {*}$register_outside -max 2500 [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata*}]
+set register_outside_max [at_corner_mean $register_clock max]
+set register_outside_min [at_corner_mean $register_clock min]
+set_input_delay {*}$register_outside_max -max 2500 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$register_outside_min -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$register_outside_max -max 2500 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register_outside_min -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # TEST, NORTH
 # Scan input and enable arrive by 40% of the shift period. Each segment ends
 # in a lockup latch that opens at half period, so scan_out leaves by 80%.
-set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_in* scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max [expr {0.20 * $period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside_max -max [expr {0.40 * $period}] [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside_min -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$outside_max -max [expr {0.20 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside_min -min 0 [get_ports scan_out*]
 
 # RESETS
 # rst_n and reg_rst_n are asynchronous and reach only their synchronizers.

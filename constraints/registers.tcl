@@ -38,3 +38,29 @@ proc sram_inputs {} {
   }
   return [get_pins -of_objects $macros -filter "direction == input && name =~ *_in*"]
 }
+
+# PORT REFERENCE BY CORNER
+# With several corners loaded, as in the layout, at_mean_arrival takes a
+# register between the corners' means, so input and output hold at FF reads
+# several ps better than in a session with FF alone. The layout therefore
+# counts the maximum delays from the register nearest the SS mean and the
+# minimum delays from the one nearest the FF mean. With one corner loaded
+# both are the register that at_mean_arrival takes.
+proc at_corner_mean {clock side} {
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    return [at_mean_arrival $clock]
+  }
+  set found [::clock_arrival::sinks $clock]
+  if {[dict size $found] < 2} {
+    return [at_mean_arrival $clock]
+  }
+  set wanted [expr {$side eq "max" ? "slow" : "fast"}]
+  set corner [lsearch -inline -regexp [dict keys $found] "(^|_)$wanted\$"]
+  if {$corner eq ""} {
+    error "at_corner_mean: no $wanted corner among [dict keys $found]"
+  }
+  set pins [dict get $found $corner]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  return [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
