@@ -12,6 +12,7 @@ open_report $build_dir/final.rpt
 put_slack_figures
 put_clock_figures clk
 put_cell_figures
+put_integrity_figures
 close_report
 report_clock_skew
 report_worst_slack -max -digits 1

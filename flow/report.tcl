@@ -98,3 +98,83 @@ proc put_cell_figures {} {
       [format %.2f [expr {100.0 * ($area - $partition_area) / ($core_area - $partition_area)}]]
   }
 }
+
+# INTEGRITY
+# Endpoints that no mode constrains, signal nets of two pins or more with
+# no wire, supply pins on no net, and instances left unplaced. A level's
+# settings may name endpoints that are unconstrained by design.
+proc put_integrity_figures {} {
+  global modes
+  set expected {}
+  if {[info exists ::unconstrained_expected]} {
+    set expected $::unconstrained_expected
+  }
+  set common {}
+  foreach mode $modes {
+    set_mode $mode
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^  (\S+)$} $line -> pin] && ($mode eq [lindex $modes 0] || [dict exists $common $pin])} {
+        dict set pins $pin 1
+      }
+    }
+    set common $pins
+  }
+  set_mode [lindex $modes 0]
+  set unexpected {}
+  set allowed 0
+  foreach pin [dict keys $common] {
+    set match 0
+    foreach pattern $expected {
+      if {[string match $pattern $pin]} {
+        set match 1
+      }
+    }
+    if {$match} {
+      incr allowed
+    } else {
+      lappend unexpected $pin
+    }
+  }
+  put_figure unconstrained_endpoints [llength $unexpected]
+  put_figure unconstrained_by_design $allowed
+  foreach pin [lrange $unexpected 0 19] {
+    puts "unconstrained in every mode: $pin"
+  }
+
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+      puts "unrouted net: [$net getName]"
+    }
+  }
+  put_figure unrouted_nets $unrouted
+
+  set unconnected 0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+      puts "unplaced instance: [$inst getName]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+        puts "unconnected supply pin: [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  put_figure unconnected_supply_pins $unconnected
+  put_figure unplaced_instances $unplaced
+}

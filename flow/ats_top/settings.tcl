@@ -44,3 +44,10 @@ set slvt_swap_slack        25           ;# ps of setup slack that an SLVT cell n
 # ROUTING
 set route_adjustment       0.25
 set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# CHECKS
+# Endpoints that no mode times by design: the upper half of the register
+# write data, which no register reads, and the first stage of each reset
+# synchronizer, whose input is tied high.
+set unconstrained_expected {{reg_wdata\[1[6-9]\]} {reg_wdata\[2[0-9]\]} {reg_wdata\[3[01]\]}
+                            {u_reset.*.stage1$_DFF_P_/D}}

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Runs the SRAM pin and floorplan checks on their cases. Every good case
-# must pass, and every bad case must fail with the problem it was written
-# for, so that a crash does not count as a catch.
+# Runs the own checks on their cases. Every good case must pass, and every
+# bad case must fail with the problem it was written for, so that a crash
+# does not count as a catch.
 set -u
 cd "$(dirname "$0")"
 scripts=../../scripts
@@ -62,6 +62,66 @@ floorplan ats_top top_bad_channel.def "15.00 um between u_lane0 and u_template"
 floorplan ats_top top_bad_pin_side.def "ec_valid is on the north edge"
 floorplan ats_top top_bad_partition.def "u_lane1 (N) has 2 pins off its west edge"
 floorplan ats_top top_bad_layer.def "signal routing on M8"
+
+# FLAT TIMING
+# Each case times a copy of three small levels, damaged by the given
+# command, in one session. make ends with 2 on any failure, which is
+# turned into 1 so that the message decides.
+flat_timing() {
+  local case=$1
+  local wanted=$2
+  local damage=$3
+  shift 3
+  local build
+  build=$(mktemp -d)
+  cp -r flat_timing/ats_top flat_timing/ats_lane flat_timing/ats_template "$build"/
+  (cd "$build" && eval "$damage")
+  expect "flat_timing/$case" "$wanted" flat_session "$build" "$@"
+  rm -rf "$build"
+}
+
+flat_session() {
+  local build=$1
+  shift
+  make -s -C ../.. BUILD="$build" NUM_THREADS=1 FLAT_CONSTRAINTS=tests/checks/flat_timing/small \
+    FLAT_MODES=shift FLAT_CORNERS=slow "$@" flat-timing || return 1
+}
+
+flat_timing good PASS true
+flat_timing missing_spef "missing file: .*ats_lane/final.spef" "rm ats_lane/final.spef"
+flat_timing partial_spef "drivers without parasitics: 1 whole" \
+  "sed -i '/^\*D_NET q_n/,/^\*END/d' ats_template/final.spef"
+flat_timing missing_figure "no figure: clock_skew_shift_slow_ps" true \
+  FLAT_FIGURES="setup_wns_%_ps clock_skew_%_ps"
+
+# ROUTE REPORTS
+# Each case judges a copy of a small set of stage reports, damaged by the
+# given command.
+route() {
+  local case=$1
+  local wanted=$2
+  local damage=$3
+  local pending=${4:-/dev/null}
+  local build
+  build=$(mktemp -d)
+  cp -r route/ats_lane "$build"/
+  (cd "$build/ats_lane" && eval "$damage")
+  expect "route/$case" "$wanted" python3 $scripts/check_route.py ats_lane --build "$build" --pending "$pending"
+  rm -rf "$build"
+}
+
+route good PASS true
+route hold "FAIL  route_ats_lane_hold: -3 ps" "sed -i 's/^hold_wns_fast_ps .*/hold_wns_fast_ps -3.0/' final.rpt"
+route hold_listed PASS "sed -i 's/^hold_wns_fast_ps .*/hold_wns_fast_ps -3.0/' final.rpt" route/pending_hold
+route missing_report "FAIL  route_ats_lane_setup: not read" "rm final.rpt"
+route unparsed_report "unparsed line 'setup_wns_ps'" "sed -i 's/^setup_wns_ps .*/setup_wns_ps/' final.rpt"
+route unmatched "FAIL  route_ats_lane_unmatched_constraints: 1" \
+  "echo \"[WARNING STA-0366] port 'scan_enable' not found.\" >> clock_tree.log"
+route missing_log "missing logs: scan_stitch.log" "rm scan_stitch.log"
+route overflow "FAIL  route_ats_lane_overflow: 2 tracks" \
+  "printf 'violation type: Vertical congestion\n\tcomment: capacity:19 usage:21 congestion:2\n' > congestion_repair.rpt"
+route violations "FAIL  route_ats_lane_router_violations: 3" "sed -i 's/^router_violations .*/router_violations 3/' detail_route.rpt"
+route unrouted "FAIL  route_ats_lane_unrouted_nets: 5" "sed -i 's/^unrouted_nets .*/unrouted_nets 5/' final.rpt"
 
 if [ $failed -eq 0 ]; then
   echo "every case as expected"
