@@ -237,3 +237,38 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 	  PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_POWER=$(if $(findstring floorplan,$*),1,0) \
 	  PICTURE_LEFS='$(strip $(call picture_lefs,$(notdir $(patsubst %/,%,$(dir $*)))))' \
 	  openroad -no_splash -exit flow/picture.tcl > $@.log 2>&1 || $(call failed,$@.log)
+
+# FLAT TIMING
+# The whole design timed flat from the routed levels as they stand, with
+# each partition's netlist and parasitics under every copy of it. One
+# session for each mode and corner. The levels are read, never rebuilt
+# here, so a level that is not routed yet fails the run.
+FLAT_CONSTRAINTS := constraints/ats_top
+FLAT_MODES       := func bist select shift
+FLAT_CORNERS     := slow fast
+FLAT_SESSIONS    := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
+FLAT_FIGURES     := setup_wns_%_ps setup_tns_%_ps setup_failing_% hold_wns_%_ps hold_tns_%_ps hold_failing_% \
+                    crossing_setup_wns_%_ps crossing_hold_wns_%_ps
+FLAT_NAMES       := $(foreach s,$(FLAT_SESSIONS),$(subst %,$(s),$(FLAT_FIGURES)))
+
+.PHONY: flat-timing $(addprefix flat-,$(FLAT_SESSIONS))
+
+# Each session holds the whole design, so they run one at a time.
+.NOTPARALLEL: flat-timing
+
+flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
+	@rm -f $(BUILD)/flat/flat_timing.rpt
+	@cat $(foreach s,$(FLAT_SESSIONS),$(BUILD)/flat/$(s).rpt) > $(BUILD)/flat/flat_timing.new
+	@missing=0; for name in $(FLAT_NAMES); do \
+	  grep -Eq "^$$name -?[0-9]+(\.[0-9]+)?$$" $(BUILD)/flat/flat_timing.new || { echo "no figure: $$name"; missing=1; }; \
+	done; [ $$missing -eq 0 ]
+	@mv $(BUILD)/flat/flat_timing.new $(BUILD)/flat/flat_timing.rpt
+	@cat $(BUILD)/flat/flat_timing.rpt
+
+$(addprefix flat-,$(FLAT_SESSIONS)): flat-%:
+	@echo "flat timing: $*"
+	@mkdir -p $(BUILD)/flat
+	@rm -f $(BUILD)/flat/$*.rpt $(BUILD)/flat/$*_paths.rpt
+	@LEVEL=ats_top BUILD_DIR=$(BUILD)/flat FLOW_DIR=flow MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SDC_FILE=$(FLAT_CONSTRAINTS).$(word 1,$(subst _, ,$*)).sdc MACROS='$(MACROS)' PARTITIONS='$(PARTITIONS_ats_top)' \
+	  $(call place_and_route,flow/flat_timing.tcl,$(BUILD)/flat/$*.log) || $(call failed,$(BUILD)/flat/$*.log)

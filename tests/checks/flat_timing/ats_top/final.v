@@ -1,0 +1,22 @@
+module ats_top (clk, data_in, data_out);
+  input clk;
+  input data_in;
+  output data_out;
+  wire launch_n;
+  wire launch;
+  wire link0;
+  wire link1;
+  wire link2;
+  wire link3;
+  wire link4;
+  wire capture_n;
+  DFFHQNx1_ASAP7_75t_R launch_reg (.CLK(clk), .D(data_in), .QN(launch_n));
+  INVx1_ASAP7_75t_R launch_inv (.A(launch_n), .Y(launch));
+  ats_lane u_lane0 (.clk(clk), .d(launch), .q(link0));
+  ats_lane u_lane1 (.clk(clk), .d(link0), .q(link1));
+  ats_lane u_lane2 (.clk(clk), .d(link1), .q(link2));
+  ats_lane u_lane3 (.clk(clk), .d(link2), .q(link3));
+  ats_template u_template (.clk(clk), .d(link3), .q(link4));
+  DFFHQNx1_ASAP7_75t_R capture_reg (.CLK(clk), .D(link4), .QN(capture_n));
+  INVx1_ASAP7_75t_R capture_inv (.A(capture_n), .Y(data_out));
+endmodule
