@@ -65,24 +65,30 @@ step bist_faults 1200 python3 scripts/bist_faults.py
 step fourstate 600 bash scripts/fourstate.sh
 
 # FLOW AT FULL SIZE
+# The partitions go first, side by side, and the top is built on their
+# routed views.
 step synth 3600 make synth-all
-step place_partitions 7200 make -j2 lane-place template-place
-step place_top 7200 make top-place
+step route_partitions 7200 make -j2 lane-route template-route
+step route_top 7200 make top-route
+step gds 3600 make -j3 gds-all
 
 # OWN CHECKS ON THE BUILT DESIGN
 for level in ats_lane ats_template ats_top; do
   step "sram_pins_$level" 600 python3 scripts/check_sram_pins.py "build/$level/synth.v"
   step "floorplan_$level" 600 python3 scripts/check_floorplan.py --level "$level" "build/$level/place.def"
+  step "route_$level" 600 python3 scripts/check_route.py "$level"
 done
 
-step scan_shift 1200 python3 scripts/scan_shift.py
+step scan_shift 1800 python3 scripts/scan_shift.py --stage final
+
+# EQUIVALENCE OF THE ROUTED NETLISTS
 for level in ats_lane ats_template ats_top; do
-  step "equiv_$level" 3600 bash tools/equiv.sh "$level"
+  step "equiv_$level" 3600 bash tools/equiv.sh "$level" "build/$level/final.v" "${level}_final"
 done
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 for level in ats_lane ats_template ats_top; do
-  signoff_step "early_$level" run "signoff/$level.toml" --early "build/$level/place.def"
+  signoff_step "early_$level" run "signoff/$level.toml" --early "build/$level/place.def" --out "build/signoff/${level}_early"
 done
 
 echo

@@ -50,10 +50,14 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 [[macro]]
 name = "ats_lane"
 lef = "build/ats_lane/ats_lane.lef"
+gds = "build/ats_lane/final.gds"
+lib = { slow = "build/ats_lane/ats_lane_slow.lib", typical = "build/ats_lane/ats_lane_typ.lib", fast = "build/ats_lane/ats_lane_fast.lib" }
 
 [[macro]]
 name = "ats_template"
 lef = "build/ats_template/ats_template.lef"
+gds = "build/ats_template/final.gds"
+lib = { slow = "build/ats_template/ats_template_slow.lib", typical = "build/ats_template/ats_template_typ.lib", fast = "build/ats_template/ats_template_fast.lib" }
 
 # SCAN
 
