@@ -145,7 +145,7 @@ $(BUILD)/%/clock_tree.odb: $(BUILD)/%/clock_tree.hash
 	@cat $(BUILD)/$*/clock_tree.rpt
 
 $(BUILD)/%/global_route.hash: $(BUILD)/%/clock_tree.odb FORCE
-	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/global_route.tcl)
+	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/global_route.tcl)
 
 $(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.hash
 	@echo "global route: $*"
@@ -153,7 +153,7 @@ $(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.hash
 	@cat $(BUILD)/$*/global_route.rpt
 
 $(BUILD)/%/route.hash: $(BUILD)/%/global_route.odb FORCE
-	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/detail_route.tcl)
+	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/detail_route.tcl)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 	@echo "detailed route: $*"

@@ -22,11 +22,16 @@ if {[file exists $flow_dir/$level/upper_grid.tcl]} {
 }
 
 # MACRO GRIDS
-# Every fakeram has its supply rails on M4, which the core's M5 straps
-# cross. The grid's halo is the rows' halo, so the rails end with the rows.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-  -halo [list $macro_row_halo_x $macro_row_halo_y]
+# Every fakeram has its supply rails on M4. The static drop analysis takes
+# a macro's current at one point of one rail, and with the core's straps
+# alone a register file's drop was 1.4 to 2% at its middle. Each macro
+# therefore has M5 straps of its own every 1.35 um per net, tied to its
+# rails and to the M6 straps above. The grid has no halo, so the core's
+# straps stop at the macro's edge and the rails beside it keep theirs.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0}
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch [expr {$m5_pitch / 4}] -offset [expr {$m5_pitch / 16}]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 if {[file exists $flow_dir/$level/bumps.tcl]} {
