@@ -138,6 +138,7 @@ module ats_top
   logic        bist_block;
   logic        bist_clear;
   logic        bist_en;
+  logic [4:0]  partition_bist_en;
   logic        bist_valid;
   logic        bist_write;
   logic [7:0]  bist_addr;
@@ -148,29 +149,30 @@ module ats_top
   logic [7:0]  input_fail;
 
   ats_top_bist u_bist (
-    .clk            (clk),
-    .rst_n          (top_rst_n),
-    .start          (bist_start),
-    .idle           (status_idle),
-    .block          (bist_block),
-    .clear          (bist_clear),
-    .bist_en        (bist_en),
-    .bist_valid     (bist_valid),
-    .bist_write     (bist_write),
-    .bist_addr      (bist_addr),
-    .bist_data      (bist_data),
-    .bist_group     (bist_group),
-    .partition_fail ({lane_fail, template_fail}),
-    .top_fail       (input_fail),
-    .running        (bist_running),
-    .done           (bist_done),
-    .failed         (bist_failed),
-    .refused        (bist_refused),
-    .fail_bits      (bist_fail_bits),
-    .first_valid    (bist_first_valid),
-    .first_macro    (bist_first_macro),
-    .first_addr     (bist_first_addr),
-    .cycles         (bist_cycles)
+    .clk               (clk),
+    .rst_n             (top_rst_n),
+    .start             (bist_start),
+    .idle              (status_idle),
+    .block             (bist_block),
+    .clear             (bist_clear),
+    .bist_en           (bist_en),
+    .partition_bist_en (partition_bist_en),
+    .bist_valid        (bist_valid),
+    .bist_write        (bist_write),
+    .bist_addr         (bist_addr),
+    .bist_data         (bist_data),
+    .bist_group        (bist_group),
+    .partition_fail    ({lane_fail, template_fail}),
+    .top_fail          (input_fail),
+    .running           (bist_running),
+    .done              (bist_done),
+    .failed            (bist_failed),
+    .refused           (bist_refused),
+    .fail_bits         (bist_fail_bits),
+    .first_valid       (bist_first_valid),
+    .first_macro       (bist_first_macro),
+    .first_addr        (bist_first_addr),
+    .cycles            (bist_cycles)
   );
 
   // INPUT BUFFERS
@@ -441,7 +443,7 @@ module ats_top
     .lvl_valid      (tpl_lvl_valid),
     .lvl_pair       (lvl_pair),
     .lvl_data       (tpl_lvl_data),
-    .bist_en        (bist_en),
+    .bist_en        (partition_bist_en[4]),
     .bist_valid     (bist_valid),
     .bist_write     (bist_write),
     .bist_addr      (bist_addr),
@@ -487,7 +489,7 @@ module ats_top
     .lvl_valid   (lane_lvl_valid[0]),
     .lvl_dest    (lane_lvl_dest[0]),
     .lvl_data    (lane_lvl_data[0]),
-    .bist_en     (bist_en),
+    .bist_en     (partition_bist_en[0]),
     .bist_valid  (bist_valid),
     .bist_write  (bist_write),
     .bist_addr   (bist_addr),
@@ -521,7 +523,7 @@ module ats_top
     .lvl_valid   (lane_lvl_valid[1]),
     .lvl_dest    (lane_lvl_dest[1]),
     .lvl_data    (lane_lvl_data[1]),
-    .bist_en     (bist_en),
+    .bist_en     (partition_bist_en[1]),
     .bist_valid  (bist_valid),
     .bist_write  (bist_write),
     .bist_addr   (bist_addr),
@@ -555,7 +557,7 @@ module ats_top
     .lvl_valid   (lane_lvl_valid[2]),
     .lvl_dest    (lane_lvl_dest[2]),
     .lvl_data    (lane_lvl_data[2]),
-    .bist_en     (bist_en),
+    .bist_en     (partition_bist_en[2]),
     .bist_valid  (bist_valid),
     .bist_write  (bist_write),
     .bist_addr   (bist_addr),
@@ -589,7 +591,7 @@ module ats_top
     .lvl_valid   (lane_lvl_valid[3]),
     .lvl_dest    (lane_lvl_dest[3]),
     .lvl_data    (lane_lvl_data[3]),
-    .bist_en     (bist_en),
+    .bist_en     (partition_bist_en[3]),
     .bist_valid  (bist_valid),
     .bist_write  (bist_write),
     .bist_addr   (bist_addr),

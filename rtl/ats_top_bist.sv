@@ -13,6 +13,7 @@ module ats_top_bist
 
   // COMMAND
   output logic                   bist_en,
+  output logic [4:0]             partition_bist_en, // lanes 0 to 3 and the template, one register each
   output logic                   bist_valid,
   output logic                   bist_write,
   output logic [7:0]             bist_addr,
@@ -182,13 +183,22 @@ module ats_top_bist
   end
 
   // COMMAND REGISTERS
+  // Each partition takes the select from a register of its own, placed at
+  // its pins: a single register crossed the template partition to the far
+  // lanes and missed the select mode's single-cycle path by 77 ps.
+  logic select_next;
+
+  assign select_next = (phase == PHASE_SETTLE_IN) | (phase == PHASE_MARCH) | (phase == PHASE_DRAIN);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bist_en    <= 1'b0;
-      bist_valid <= 1'b0;
+      bist_en           <= 1'b0;
+      partition_bist_en <= '0;
+      bist_valid        <= 1'b0;
     end else begin
-      bist_en    <= (phase == PHASE_SETTLE_IN) | (phase == PHASE_MARCH) | (phase == PHASE_DRAIN);
-      bist_valid <= phase == PHASE_MARCH;
+      bist_en           <= select_next;
+      partition_bist_en <= {5{select_next}};
+      bist_valid        <= phase == PHASE_MARCH;
     end
   end
 
