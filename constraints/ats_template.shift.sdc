@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] registers.tcl]
+
 # CLOCK
 create_clock -name clk -period 5000 [get_ports clk]
 
