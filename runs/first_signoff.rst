@@ -85,9 +85,65 @@ same routed top from -204 to -42 ps in three rounds, with no router
 violation. It now runs after detailed routing at every level, and the top
 may take SLVT cells in repair, as the template partition does.
 
-The placement itself is the cause that remains: one register drives the
-same control bus into all four lanes, whose pins stand 192 um apart
-across the template partition, and the level mux ORs the four lanes'
-levels into one register. The planned fix is in the RTL: a copy of each
-such register for the lanes on each side, and a capture register for
-each side's levels ahead of the mux.
+Routed again at 4 threads (``route_4``) with the post-route repair, the
+top ended at -77 ps, and all but two endpoints met by 21 ps. The two were
+the BIST select into lanes 1 and 3 in the select mode, where it is a
+single-cycle path: one register north of the template partition drove
+the select of all five partitions, through 19 buffers to lane 1::
+
+  u_bist.bist_en$_SDFF_PP0_/QN        710.8
+  u_lane1/bist_en                    1222.3   required 1145.1   slack -77.2
+
+Each partition now takes the select from a register of its own, loaded in
+the same cycle (``partition_bist_en`` in the BIST controller). With that,
+the top meets setup and hold in every mode at both corners in the layout
+(``route_5``: +1.5 ps setup at SS, +7.3 ps hold at FF), with the post-route
+repair's single round taking it from -51 to +1.5 ps.
+
+==================  ============  ============  ============
+top                 route_3       route_4       route_5
+==================  ============  ============  ============
+threads             8             4             4
+routed repair       no            yes           yes
+select registers    one           one           one a partition
+setup WNS, SS ps    -204.2        -77.2         +1.5
+setup TNS, SS ps    -26,617       -1,025        0
+hold WNS, FF ps     +11.5         +11.5         +7.3
+==================  ============  ============  ============
+
+The layout tool's results repeat exactly at a fixed thread count: the
+lane and the template partition built in a clean clone of the repository
+gave DEF files byte for byte equal to ours. Between 4 and 8 threads the
+placement differs, and the top moved from -78 to -204 ps, so every run is
+made at 4 threads.
+
+Partitions after the routed repair
+----------------------------------
+
+=====================  =============  ================
+level                  lane           template
+=====================  =============  ================
+run                    route_8        route_6
+setup WNS, SS ps       +1.3           -18.9
+setup TNS, SS ps       0              -3,213
+hold WNS, FF ps        +7.3           +6.8
+clock latency SS / TT  407 / 285 ps   413 / 281 ps
+register spread, SS    40 ps          52 ps
+clock slew, TT         32 ps          46 ps
+cells                  65,901         109,115
+SLVT                   11.8%          26.4%
+utilization            66.7%          66.0%
+=====================  =============  ================
+
+The template partition's repair took it from -41 to -18.9 ps in three
+rounds and stopped for too little gain. What is left is logic depth: the
+products of the multiplier array and the inverse transform's column sums,
+which add a product into a 27-bit accumulator in the same cycle. Both need
+a pipeline register, which costs a cycle of the dependent-unit loop (315
+of the 370 cycles allowed), and is left to the next RTL change.
+
+The lane's tree is delayed at its root to match the template partition's
+latency; the two agree within 7 ps at SS and 4 ps at TT. Both are about
+280 ps at TT rather than the 200 ps planned, because the inverse
+transform clocks 5,184 flops behind one clock gate and the tree builder
+delays every other branch to match it.

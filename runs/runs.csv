@@ -41,3 +41,8 @@ route_1,ats_top,detail_route,-87.6,-5337.8,8.6,3,2,105296,24759,first_route.rst
 route_7,ats_lane,final,3.9,0,4.7,2,0,10400,64995,first_route.rst
 route_5,ats_template,final,-19.3,-700.7,-0.9,136,0,22839,107638,first_route.rst
 route_2,ats_top,final,-78.3,-5170.8,4.6,4,0,105300,25102,first_route.rst
+route_8,ats_lane,final,1.3,0,7.3,1,0,10465,65901,first_signoff.rst
+route_6,ats_template,final,-18.9,-3212.7,6.8,137,0,22915,109115,first_signoff.rst
+route_3,ats_top,final,-204.2,-26617.3,11.5,22,0,105228,25448,first_signoff.rst
+route_4,ats_top,final,-77.2,-1024.9,11.5,1,0,,25333,first_signoff.rst
+route_5,ats_top,final,1.5,0,7.3,2,0,105238,24979,first_signoff.rst
