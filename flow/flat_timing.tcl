@@ -166,6 +166,20 @@ foreach side {max min} {
   puts $paths_file ""
   set path_ends($side) $ends
 }
+
+# WORST PATHS
+# The worst ten of each side anywhere, for the misses inside a level.
+foreach side {max min} {
+  puts $paths_file [format "%-6s %10s  %-12s %-12s %-60s %s" "all_$side" slack from to startpoint endpoint]
+  foreach end [lrange [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 10 \
+                         -endpoint_path_count 1] 0 9] {
+    set start [get_property $end startpoint]
+    set stop [get_property $end endpoint]
+    puts $paths_file [format "%-6s %10.1f  %-12s %-12s %-60s %s" "all_$side" [get_property $end slack] \
+                        [level_of $start] [level_of $stop] [get_full_name $start] [get_full_name $stop]]
+  }
+  puts $paths_file ""
+}
 close $paths_file
 
 sta::redirect_file_append_begin $build_dir/${mode}_${corner}_paths.rpt
