@@ -26,9 +26,28 @@ module fakeregfile_32x46 (
   int     reads = 0;
   string  stuck_macro;
 
+  // The RTL prints a macro's path as u_lane3.g_ram[2].u_ram.u_ram, and a
+  // netlist that sign-off flattened as u_lane3.u_g_ram[2].u_ram.u_ram, so
+  // every part of the path is compared without a leading u_.
+  function automatic string plain_path(string path);
+    string plain = "";
+    string part;
+    int    start = 0;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path[i] == ".") begin
+        part = path.substr(start, i - 1);
+        if (part.len() > 2 && part.substr(0, 1) == "u_")
+          part = part.substr(2, part.len() - 1);
+        plain = (start == 0) ? part : {plain, ".", part};
+        start = i + 1;
+      end
+    end
+    return plain;
+  endfunction
+
   initial begin
     if ($value$plusargs("stuck_macro=%s", stuck_macro)) begin
-      stuck = (stuck_macro == $sformatf("%m"));
+      stuck = (plain_path(stuck_macro) == plain_path($sformatf("%m")));
       void'($value$plusargs("stuck_addr=%d", stuck_addr));
       void'($value$plusargs("stuck_bit=%d", stuck_bit));
       void'($value$plusargs("stuck_value=%d", stuck_value));
