@@ -59,6 +59,19 @@ lef = "build/ats_template/ats_template.lef"
 gds = "build/ats_template/final.gds"
 lib = { slow = "build/ats_template/ats_template_slow.lib", typical = "build/ats_template/ats_template_typ.lib", fast = "build/ats_template/ats_template_fast.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register is wider than 16 bits, so the upper half of the 32-bit write data is read by none"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch ends each of the top's 32 scan segments, ahead of lane 0's, so the links between levels tolerate their clock skew"
+
 # SCAN
 
 [[inserted]]

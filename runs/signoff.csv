@@ -1,0 +1,33 @@
+name,figure,value
+ats_lane,bench_bist_cycles,3549
+ats_lane,bench_dep16_cycles,315
+ats_lane,bench_dep8_cycles,137
+ats_lane,cell_area_um2,9473.28
+ats_lane,core_area_um2,15695.1
+ats_lane,die_area_um2,16241
+ats_lane,excepted_endpoints,816
+ats_lane,exceptions,13
+ats_lane,hold_slack_ns,0.004085
+ats_lane,multicycles,19
+ats_lane,period_ns,0.709
+ats_lane,power_mw,58.4934
+ats_lane,setup_slack_ns,-0.002107
+ats_lane,synth_cells,58439
+ats_lane,timed_endpoints,75612
+ats_lane,wire_length_um,318568
+ats_template,bench_bist_cycles,3549
+ats_template,bench_dep16_cycles,315
+ats_template,bench_dep8_cycles,137
+ats_template,cell_area_um2,15447.2
+ats_template,core_area_um2,34746
+ats_template,die_area_um2,35561.3
+ats_template,excepted_endpoints,2056
+ats_template,exceptions,13
+ats_template,hold_slack_ns,0.006096
+ats_template,multicycles,19
+ats_template,period_ns,0.709
+ats_template,power_mw,96.2588
+ats_template,setup_slack_ns,-0.025084
+ats_template,synth_cells,85748
+ats_template,timed_endpoints,157069
+ats_template,wire_length_um,877569
