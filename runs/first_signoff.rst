@@ -147,3 +147,56 @@ latency; the two agree within 7 ps at SS and 4 ps at TT. Both are about
 280 ps at TT rather than the 200 ps planned, because the inverse
 transform clocks 5,184 flops behind one clock gate and the tree builder
 delays every other branch to match it.
+
+Whole sign-off of the partitions
+--------------------------------
+
+The lane (``signoff_lane_2``) and the template partition
+(``signoff_template_1``) were then run whole on the routed layouts above,
+with ``--record``:
+
+=====================  ============================  ============================
+check                  lane                          template partition
+=====================  ============================  ============================
+verdict                FAIL: slack                   FAIL: slack, ir
+setup, SS              -2.1 ps, 4 endpoints          -25.1 ps, 434 endpoints
+hold, FF               +4.1 ps                       +6.1 ps
+static drop VDD / VSS  0.57% / 0.79%                 0.70% / 1.27%
+power, TT, workload    58.5 mW                       96.3 mW
+clock latency, SS      406 ps, skew 46 ps            414 ps, skew 48 ps
+clock slew, TT         32 ps                         45 ps
+coverage, lines        99.3%, branches 97.6%         97.5%, branches 97.1%
+mutants caught         90% (control 85%)             93% (control 95%)
+DRC, LVS, equiv        pass                          pass
+=====================  ============================  ============================
+
+Both partitions pass lock, placement, size, structure, grid, design, lvs,
+equiv, macros, crossings, parasitics, electrical, corners, routing, rtl,
+drc, power, sdc, constrained, exceptions and clocks. The lane's first
+whole run also failed two gate-level fault runs: sign-off flattens a
+partition's netlist and names the lane's register file
+``u_g_ram[2].u_ram.u_ram``, so the macro model never planted the stuck
+cell. The models now compare the path part by part without a leading
+``u_``; the lane's gate-level simulation then passed 22 of 22
+(``signoff_lane_gatesim``). The template partition's whole run built its
+bench, coverage, mutant and gate-level runs while that change was being
+made, and four of them failed on the fault runs; run again on the
+committed models (``signoff_template_rerun``) all four pass.
+
+Three mutants of the template partition survive: the lockup latch of
+segment 11 clocked by an inverted clock, bit 0 of the rounding constant
+of the inverse transform's dequantization, and the reset condition of the
+above-row check in the template store. Each needs a better test.
+
+The lane's setup miss is on four residual inputs, whose paths sign-off's
+extraction reads 3.4 ps slower than the layout's; the template
+partition's is in the multiplier array, the inverse transform's column
+sums and its level inputs. Its VSS drop is at the root buffer of the
+clock tree (BUFx24) beside the south macro row.
+
+The routed netlists' own equivalence run against the RTL (``eqcheck``)
+proved the template partition in 34 s, ended undecided on the lane after
+14 minutes, and found differences at the top at the partitions' scan
+inputs, which the top's scan stitching drives and the RTL does not. CI
+therefore proves the synthesized netlists, and sign-off's equiv check
+compares each layout with its synthesized netlist.
