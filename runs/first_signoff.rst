@@ -200,3 +200,30 @@ proved the template partition in 34 s, ended undecided on the lane after
 inputs, which the top's scan stitching drives and the RTL does not. CI
 therefore proves the synthesized netlists, and sign-off's equiv check
 compares each layout with its synthesized netlist.
+
+Flat timing
+-----------
+
+``make flat-timing`` (``flat_1``) timed the whole design flat, with every
+level's routed netlist and extracted wires, one session a mode and
+corner:
+
+==========  =============  ============  ==================  =================
+mode        setup SS ps    hold FF ps    crossings setup SS  crossings hold FF
+==========  =============  ============  ==================  =================
+func        -45.5 (742)    -4.3 (29)     +3.5                +31.1
+bist        -45.5 (742)    -4.3 (29)     +3.5                +31.1
+select      -45.5 (742)    -4.3 (29)     +3.5                +31.1
+shift       +1,156.9       +6.5          +1,156.9            +31.1
+==========  =============  ============  ==================  =================
+
+Every path between levels meets; the worst is lane 2's ``cost_valid`` into
+the decision's rate registers at +3.5 ps. The misses counted in brackets
+are the template partition's own and the top's port paths (``ec_ready``
+into the packer, ``ec_levels`` and ``ec_side`` out of it). Flat, the port
+budgets count from the register nearest the mean clock arrival of all
+about 120,000 registers of every level, which the partitions' later
+trees move away from the top's own registers, so the top's port paths
+read up to 45 ps worse here than in the top's own timing, where they
+meet. The flat script does not yet give the top's ports their own
+reference.
