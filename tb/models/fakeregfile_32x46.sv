@@ -27,8 +27,8 @@ module fakeregfile_32x46 (
   string  stuck_macro;
 
   // The RTL prints a macro's path as u_lane3.g_ram[2].u_ram.u_ram, and a
-  // netlist that sign-off flattened as u_lane3.u_g_ram[2].u_ram.u_ram, so
-  // every part of the path is compared without a leading u_.
+  // netlist that sign-off flattened as u_u_lane3.u_g_ram[2].u_ram.u_ram, so
+  // every part of the path is compared without its leading u_ prefixes.
   function automatic string plain_path(string path);
     string plain = "";
     string part;
@@ -36,7 +36,7 @@ module fakeregfile_32x46 (
     for (int i = 0; i <= path.len(); i++) begin
       if (i == path.len() || path[i] == ".") begin
         part = path.substr(start, i - 1);
-        if (part.len() > 2 && part.substr(0, 1) == "u_")
+        while (part.len() > 2 && part.substr(0, 1) == "u_")
           part = part.substr(2, part.len() - 1);
         plain = (start == 0) ? part : {plain, ".", part};
         start = i + 1;
