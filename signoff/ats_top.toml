@@ -72,6 +72,33 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "one lockup latch ends each of the top's 32 scan segments, ahead of lane 0's, so the links between levels tolerate their clock skew"
 
+# CROSSINGS
+# The register port's handshake crosses between reg_clk and clk through
+# two-stage synchronizers; its address, write data and read data are held
+# while the handshake runs. Each reset enters through a synchronizer of
+# its own domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.request", "u_reg_back.back_ack", "u_reg_back.back_alive"]
+reason = "request, acknowledge and the clk side's out-of-reset level of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.request_addr", "u_reg_front.request_we", "u_reg_front.request_wdata", "u_reg_back.back_rdata"]
+reason = "held from before the request is raised until its acknowledge falls, and loaded on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_rst_sync.stage1"]
+reason = "asynchronous rst_n enters the clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset.u_reg_rst_sync.stage1"]
+reason = "asynchronous reg_rst_n enters the reg_clk domain's reset synchronizer"
+
 # SCAN
 
 [[inserted]]
