@@ -227,3 +227,43 @@ trees move away from the top's own registers, so the top's port paths
 read up to 45 ps worse here than in the top's own timing, where they
 meet. The flat script does not yet give the top's ports their own
 reference.
+
+Whole sign-off of the top
+-------------------------
+
+The top's first whole run (``signoff_top_1``) read the partitions through
+their routed LEF, GDS and Liberty views. Its first two starts stopped at
+structure, on the upper half of the register write data, which no
+register reads, and on the top's 32 lockup latches; both are now allowed
+with their reasons. The third start failed:
+
+==============  ====================================================
+check           result
+==============  ====================================================
+slack           -1.1 ps at SS on ``ip_tpl_data[15]``, and the template
+                partition's view asks 18.9 ps more than the period
+ir              2.25% (VDD) and 4.58% (VSS) against 2%, at the input
+                buffers' register files on the west edge
+crossings       62 unlisted: the register port's handshake, its held
+                data and the two resets
+gatesim         the fault runs: the flattened netlist names the input
+                buffers ``u_u_input.g_pred[0].u_ram.u_macro``
+equiv, rtl      the partitions' scan_in pins differ from the
+                synthesized netlist and the RTL, since the top's scan
+                stitching drives them; 180 registers of the decision
+                are undecided beside them
+exceptions      5 of 28 match no path
+==============  ====================================================
+
+The crossings are now listed with their schemes and the macro models
+strip every leading ``u_``; a run of those two checks alone
+(``signoff_top_rerun``) passes 12 of 12 and 22 of 22. The scan inputs of
+the partitions cannot be named as inserted, since ``[[inserted]]`` takes
+the top's ports alone; this stands as a ``tool:`` row, with the scan
+shift simulation of all 32 chains on the routed netlists in its place.
+The select mode's multicycle names ``u_bist.bist_en``, while every SRAM
+wrapper of the top registers the select before its muxes, so it matches
+no path; it must start at the wrappers' select registers. The top's drop
+is at the far west column of input buffers, where the bumps' mesh is
+farthest; that column needs the macro straps' tie to M7 and above, or
+bumps over it.
