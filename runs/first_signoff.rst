@@ -267,3 +267,9 @@ no path; it must start at the wrappers' select registers. The top's drop
 is at the far west column of input buffers, where the bumps' mesh is
 farthest; that column needs the macro straps' tie to M7 and above, or
 bumps over it.
+
+The top's third start passed lock, size, structure, design, placement,
+grid, bench, coverage, parasitics, electrical, corners, macros, clocks,
+constrained, sdc, routing and mutants (2 of 2). Its drc, power and levels
+checks were still running when this record was written, so the run is not
+in ``runs/signoff.csv``.
