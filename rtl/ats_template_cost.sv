@@ -306,24 +306,24 @@ module ats_template_cost
 
   assign request = run;
 
-  // The sums arrive three cycles after the request.
-  logic [2:0] s_valid;
-  logic [2:0] s_first;
-  logic [2:0] s_last;
-  logic [2:0] s_side;
+  // The sums arrive four cycles after the request.
+  logic [3:0] s_valid;
+  logic [3:0] s_first;
+  logic [3:0] s_last;
+  logic [3:0] s_side;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_valid <= '0;
     end else begin
-      s_valid <= {s_valid[1:0], run};
+      s_valid <= {s_valid[2:0], run};
     end
   end
 
   always_ff @(posedge clk) begin
-    s_first <= {s_first[1:0], (k == 4'd0) && !half};
-    s_last  <= {s_last[1:0], (k == last_k) && half};
-    s_side  <= {s_side[1:0], run_side};
+    s_first <= {s_first[2:0], (k == 4'd0) && !half};
+    s_last  <= {s_last[2:0], (k == last_k) && half};
+    s_side  <= {s_side[2:0], run_side};
   end
 
   // COEFFICIENTS
@@ -337,14 +337,14 @@ module ats_template_cost
     if (!rst_n) begin
       c_valid <= 1'b0;
     end else begin
-      c_valid <= s_valid[2];
+      c_valid <= s_valid[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    c_first <= s_first[2];
-    c_last  <= s_last[2];
-    c_side  <= s_side[2];
+    c_first <= s_first[3];
+    c_last  <= s_last[3];
+    c_side  <= s_side[3];
     for (int s = 0; s < 2; s++) begin
       coef[0][s] <= 23'(sum[4 * s] + sum[4 * s + 1]);
       coef[1][s] <= 23'(sum[4 * s + 2] + sum[4 * s + 3]);

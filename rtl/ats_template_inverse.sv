@@ -188,25 +188,30 @@ module ats_template_inverse
   logic d3_valid;
   logic d3_last;
   logic d3_first_row;
+  logic d4_valid;
+  logic d4_last;
+  logic d4_first_row;
   logic p_valid;
   logic p_last;
-  logic p_first_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d3_valid <= 1'b0;
+      d4_valid <= 1'b0;
       p_valid  <= 1'b0;
     end else begin
       d3_valid <= d2_valid;
-      p_valid  <= d3_valid;
+      d4_valid <= d3_valid;
+      p_valid  <= d4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     d3_last      <= d2_last;
     d3_first_row <= (d2_row == 4'd0);
-    p_last       <= d3_last;
-    p_first_row  <= d3_first_row;
+    d4_last      <= d3_last;
+    d4_first_row <= d3_first_row;
+    p_last       <= d4_last;
   end
 
   // COLUMN PASS
@@ -237,8 +242,17 @@ module ats_template_inverse
     logic signed [ACC_W-1:0] far [2][4];                // slots 2 and 3
     logic signed [ACC_W-1:0] tail [4];
 
+    // FIRST ROW
+    // Every row has its own copy of the first-row flag, since one register
+    // drove all 1,728 accumulator bits through a buffer tree of 220 ps.
+    (* keep *) logic first_row;
+
+    always_ff @(posedge clk) begin
+      first_row <= d4_first_row;
+    end
+
     for (genvar i = 0; i < 4; i++) begin : g_lane
-      assign tail[i] = (p_first_row ? ACC_W'(64) : near[0][i]) + ACC_W'(product[4 * r + i]);
+      assign tail[i] = (first_row ? ACC_W'(64) : near[0][i]) + ACC_W'(product[4 * r + i]);
       assign column_sum[r][i]      = near[0][i];
       assign column_sum[r][4 + i]  = near[1][i];
       assign column_sum[r][8 + i]  = far[0][i];
@@ -366,23 +380,27 @@ module ats_template_inverse
     end
   end
 
-  // The sums of output c are sum[2c] and sum[2c+1], three cycles on.
+  // The sums of output c are sum[2c] and sum[2c+1], four cycles on.
   logic       r1_valid;
   logic       r2_valid;
   logic       r3_valid;
+  logic       r4_valid;
   logic [4:0] r1_index;
   logic [4:0] r2_index;
   logic [4:0] r3_index;
+  logic [4:0] r4_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
       r3_valid <= 1'b0;
+      r4_valid <= 1'b0;
     end else begin
       r1_valid <= pass_active;
       r2_valid <= r1_valid;
       r3_valid <= r2_valid;
+      r4_valid <= r3_valid;
     end
   end
 
@@ -390,11 +408,12 @@ module ats_template_inverse
     r1_index <= pass_index;
     r2_index <= r1_index;
     r3_index <= r2_index;
+    r4_index <= r3_index;
   end
 
   // EDGE RESIDUAL
-  logic               r4_valid;
-  logic [4:0]         r4_index;
+  logic               r5_valid;
+  logic [4:0]         r5_index;
   logic signed [10:0] residual [4];
   logic signed [18:0] row_result [4];
 
@@ -406,14 +425,14 @@ module ats_template_inverse
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r4_valid <= 1'b0;
+      r5_valid <= 1'b0;
     end else begin
-      r4_valid <= r3_valid;
+      r5_valid <= r4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    r4_index <= r3_index;
+    r5_index <= r4_index;
     for (int c = 0; c < 4; c++) begin
       if (row_result[c] > 19'sd1023) begin
         residual[c] <= 11'sd1023;
@@ -434,7 +453,7 @@ module ats_template_inverse
 
   ats_clock_gate u_pred_gate (
     .clk       (clk),
-    .enable    (pred_valid || r4_valid),
+    .enable    (pred_valid || r5_valid),
     .scan_en   (scan_en),
     .gated_clk (pred_clk)
   );
@@ -462,12 +481,12 @@ module ats_template_inverse
     if (!rst_n) begin
       rec_valid <= 1'b0;
     end else begin
-      rec_valid <= r4_valid;
+      rec_valid <= r5_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    rec_index <= r4_index;
+    rec_index <= r5_index;
     for (int c = 0; c < 4; c++) begin
       if (sample_sum[c] < 12'sd0) begin
         rec_data[SAMPLE_W * c +: SAMPLE_W] <= '0;

@@ -25,7 +25,7 @@ module ats_template_products (
   input  logic signed [7:0]  cost_coef [2][16],       // DCT-II, DST-VII
 
   // RESULTS
-  // Products two cycles and sums three cycles after the request.
+  // Products three cycles and sums four cycles after the request.
   output logic signed [23:0] product [64],
   output logic signed [26:0] sum [8]                  // products 8g to 8g+7
 );
@@ -73,20 +73,51 @@ module ats_template_products (
     end
   end
 
+  // PARTIAL PRODUCTS
+  // A 16 x 8 product did not fit one cycle at the slow corner, so each
+  // multiplier is split into its signed upper and unsigned lower nibble and
+  // the two partial products are added in the next stage.
+  logic               partial_clk;
+  logic               partial_valid;
+  logic signed [19:0] partial_high [64];
+  logic signed [20:0] partial_low [64];
+
+  ats_clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (operand_valid),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    for (int m = 0; m < 64; m++) begin
+      partial_high[m] <= multiplicand[m] * $signed(multiplier[m][7:4]);
+      partial_low[m]  <= multiplicand[m] * $signed({1'b0, multiplier[m][3:0]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= operand_valid;
+    end
+  end
+
   // PRODUCTS
   logic product_clk;
   logic product_valid;
 
   ats_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (operand_valid),
+    .enable    (partial_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
     for (int m = 0; m < 64; m++) begin
-      product[m] <= multiplicand[m] * multiplier[m];
+      product[m] <= (24'(partial_high[m]) <<< 4) + 24'(partial_low[m]);
     end
   end
 
@@ -94,7 +125,7 @@ module ats_template_products (
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= operand_valid;
+      product_valid <= partial_valid;
     end
   end
 
