@@ -19,6 +19,10 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 # Every input and output is registered at its pin. Inputs arrive by 65% of
 # the period and outputs leave by 35%, and the top's wire takes the rest.
+# Every data input is driven by a register of the top or of another
+# partition, so it changes no earlier than 2% of the period after the mean
+# clock arrival. With a minimum of 0 the input paths took hold buffers of
+# up to 115 ps at SS, which then missed setup.
 source /opt/signoff/sdc.tcl
 set outside_max [at_corner_mean clk max]
 set outside_min [at_corner_mean clk min]
@@ -29,7 +33,7 @@ set data_inputs [delete_from_list [all_inputs -no_clocks] $scan_inputs]
 set data_outputs [delete_from_list [all_outputs] $scan_outputs]
 
 set_input_delay {*}$outside_max -max [expr {0.65 * $period}] $data_inputs
-set_input_delay {*}$outside_min -min 0 $data_inputs
+set_input_delay {*}$outside_min -min [expr {0.02 * $period}] $data_inputs
 set_output_delay {*}$outside_max -max [expr {0.65 * $period}] $data_outputs
 set_output_delay {*}$outside_min -min 0 $data_outputs
 

@@ -14,8 +14,8 @@ hold_register u_bist.bist_en 0
 source [file join [file dirname [info script]] ats_top.common.tcl]
 
 # SCAN
-# The chains shift only in the shift mode, so the scan ports and the links
-# between the partitions' segments carry nothing here.
+# The chains shift only in the shift mode, so the scan ports carry nothing
+# here. The links into the partitions' segments need no exception, since
+# their timing views time scan_in only in the shift mode.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
-set_false_path -to [get_pins {u_lane*/scan_in* u_template/scan_in*}]

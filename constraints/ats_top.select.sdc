@@ -15,14 +15,19 @@ source [file join [file dirname [info script]] ats_top.common.tcl]
 # BIST SELECT
 # After every change of the select, the BIST controller keeps every SRAM
 # enable low for BIST_SETTLE (10) cycles, so the select's fan-out to the
-# SRAM pins has ten cycles. Hold stays at the launching edge.
-set select [register_cells u_bist.bist_en]
+# SRAM pins has ten cycles. Hold stays at the launching edge. The top's
+# register file wrappers copy the select into a register of their own
+# ahead of their muxes, and their assertion counts from that register.
+set select [get_cells -quiet {u_input.*.bist_sel_q*}]
+if {![llength $select]} {
+  error "no select register in the register file wrappers"
+}
 set_multicycle_path -setup 10 -from $select -to [sram_inputs]
 set_multicycle_path -hold 9 -from $select -to [sram_inputs]
 
 # SCAN
-# The chains shift only in the shift mode, so the scan ports and the links
-# between the partitions' segments carry nothing here.
+# The chains shift only in the shift mode, so the scan ports carry nothing
+# here. The links into the partitions' segments need no exception, since
+# their timing views time scan_in only in the shift mode.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
-set_false_path -to [get_pins {u_lane*/scan_in* u_template/scan_in*}]

@@ -77,5 +77,5 @@ output_pct = [0, 30]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-input_pct = [0, 65]
+input_pct = [2, 65]
 output_pct = [0, 65]
