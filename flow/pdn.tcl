@@ -32,6 +32,14 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0}
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch [expr {$m5_pitch / 4}] -offset [expr {$m5_pitch / 16}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+# A level that sets macro_upper_straps gives its macros M6 and M7 straps
+# of their own as well, joined to the M8 mesh.
+if {[info exists macro_upper_straps] && $macro_upper_straps} {
+  add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch 1.35 -offset 0.4
+  add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch 2.7 -offset 0.7
+  add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
+}
 
 pdngen
 if {[file exists $flow_dir/$level/bumps.tcl]} {

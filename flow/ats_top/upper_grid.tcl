@@ -21,3 +21,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ats_lane ats_template} \
   -halo [list $partition_halo $partition_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# REGISTER FILES
+# The input buffers' register files stand along the west edge, where the
+# core's M7 straps pass 10.8 um apart, so that their current ran up to
+# 5 um along single M6 straps to the nearest M7 strap of its net. The
+# macro grid therefore gives each of them M6 and M7 straps of its own for
+# both nets, tied to the M8 mesh.
+set macro_upper_straps 1
