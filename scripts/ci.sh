@@ -54,8 +54,9 @@ step model_tests 900 python3 -m pytest -q tests/test_model.py
 step check_cases 600 bash tests/checks/run.sh
 
 # FUNCTION AT EVERY LEVEL
+# Coverage is judged from the RTL freeze on.
 for level in ats_lane ats_template ats_top; do
-  signoff_step "bench_$level" run "signoff/$level.toml" --only lock,design,bench
+  signoff_step "bench_$level" run "signoff/$level.toml" --only lock,design,bench,coverage
 done
 
 signoff_step mutants_ats_top run signoff/ats_top.toml --only mutants -j "$THREADS" --out build/signoff/ats_top_mutants
