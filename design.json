@@ -76,6 +76,7 @@
       "+test=bist +gaps=1 +seed=4 +ec=full",
       "+test=bist_fault +gaps=0 +ec=full +stuck_macro=ats_tb.dut.u_input.g_pred[0].u_ram.u_macro +stuck_addr=30 +stuck_bit=7 +stuck_value=1",
       "+test=bist_fault_lane +gaps=0 +ec=full +stuck_macro=ats_tb.dut.u_lane3.g_ram[2].u_ram.u_ram +stuck_addr=50 +stuck_bit=9 +stuck_value=1",
+      "+test=bist_fault_template +gaps=0 +ec=full +stuck_macro=ats_tb.dut.u_template.u_store.g_above[0].u_wide.u_ram +stuck_addr=250 +stuck_bit=70 +stuck_value=1",
       "+test=edges +gaps=1 +seed=5 +ec=random"
     ],
     "timescale": "1ns/1ps"

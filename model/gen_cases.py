@@ -49,6 +49,14 @@ FAULT = (32, 30)
 # word 50, beyond the 16 beats of the 8x8 units that follow
 FAULT_LANE = (26, 50)
 
+# Stuck cell of the bist_fault_template run: macro 0 (the first above row's
+# 256x128), word 250, beyond the 240 words of a picture row
+FAULT_TEMPLATE = (0, 250)
+
+# QPs of the edges run's 16x16 groups whose dequantization scale is odd
+# and unshifted
+ODD_SCALE_QPS = [2, 3, 2, 3]
+
 # Backpressure phases
 PHASE_UNITS = 8
 LONG_STALL = 700
@@ -115,6 +123,9 @@ def make_residual(rng, size, kind):
         h = ats.KERNELS[size][rng.randrange(3)][rng.randrange(size)]
         v = ats.KERNELS[size][rng.randrange(3)][rng.randrange(size)]
         return [[1023 if (h[c] >= 0) == (v[r] >= 0) else -1024 for c in range(size)] for r in range(size)]
+
+    if kind == "noise":
+        return [[rng.randrange(-1024, 1024) for c in range(size)] for r in range(size)]
 
     noise = rng.choice([1, 2, 4, 8])
     if kind == "flat":
@@ -714,6 +725,23 @@ def bist_fault_lane():
     return case
 
 
+def bist_fault_template():
+    case = Case("bist_fault_template", 12)
+    case.add(quad(21, 3, 0, 0, 4, lambda col, row: row == 2))
+
+    # The run's plusargs hold one cell of the template store's first above
+    # row stuck at 1 in a word that no unit uses.
+    case.bist(refuse=False, fault=FAULT_TEMPLATE)
+    case.read_mask(ats.REG_BIST_STATUS, ats.BIST_DONE | ats.BIST_FAIL, 0x7)
+    for addr in (ats.REG_BIST_FAIL_LO, ats.REG_BIST_FAIL_HI, ats.REG_BIST_FIRST):
+        case.read(addr)
+    case.units(len(case.plan))
+    case.drain()
+    case.read(ats.REG_UNIT_COUNT)
+    case.end()
+    return case
+
+
 def edges():
     case = Case("edges", 9)
     last_ctu = ats.PICTURE_WIDTH // ats.CTU_SIZE - 1
@@ -743,7 +771,16 @@ def edges():
         col = 4 * index
         extremes += [Unit(16, 8, 2, col, 0, res=kind), Unit(16, 8, 2, col + 2, 0, probe=True),
                      Unit(16, 8, 2, col, 2, probe=True), Unit(16, 8, 2, col + 2, 2, res=kind)]
-    case.add(first_row + qp_zero + qp_max + last_column + extremes)
+
+    # The dequantization's rounding constant shows only where the shift is
+    # zero, in 16x16 units below QP 6, and its low bit only with an odd scale.
+    # Levels of a noise residual hit every residue.
+    odd_scale = []
+    for index in range(len(ODD_SCALE_QPS)):
+        col = 4 * index
+        odd_scale += [Unit(16, 12, 2, col, 0, res="noise"), Unit(16, 12, 2, col + 2, 0, probe=True),
+                      Unit(16, 12, 2, col, 2, probe=True), Unit(16, 12, 2, col + 2, 2, res="noise")]
+    case.add(first_row + qp_zero + qp_max + last_column + extremes + odd_scale)
 
     case.units(len(first_row))
     case.drain()
@@ -761,12 +798,17 @@ def edges():
     case.write(ats.REG_QP, 0)
     case.units(len(extremes))
     case.drain()
+    for qp in ODD_SCALE_QPS:
+        case.write(ats.REG_QP, qp)
+        case.units(4)
+        case.drain()
     case.read(ats.REG_UNIT_COUNT)
     case.end()
     return case
 
 
-RUNS = [workload, mixed, backpressure, qp_lambda, reset, regreset, regmap, bist, bist_fault, bist_fault_lane, edges]
+RUNS = [workload, mixed, backpressure, qp_lambda, reset, regreset, regmap, bist, bist_fault, bist_fault_lane,
+        bist_fault_template, edges]
 
 README = """Bench cases
 ===========
@@ -778,11 +820,11 @@ formats and operation codes are given in ``doc/plan.rst`` (Verification).
 
 Each folder is one run of the testbench, named by its ``+test=`` value.
 
-==============  =====  ======================================================================
-run             units  contents
-==============  =====  ======================================================================
+===================  =====  ======================================================================
+run                  units  contents
+===================  =====  ======================================================================
 {rows}
-==============  =====  ======================================================================
+===================  =====  ======================================================================
 
 Register writes that must apply to given units are made either with the
 pipe drained or after a ``WAIT`` of {wait} cycles that follows the release of
@@ -801,7 +843,8 @@ SUMMARY = {
     "bist": "start refused while busy, a run, units on an empty store, starts racing a unit",
     "bist_fault": "a run that finds a stuck cell in prediction buffer 0, then units",
     "bist_fault_lane": "a run that finds a stuck cell in lane 3's first level bank, then 8x8 units",
-    "edges": "picture edges, CTU row boundary, extreme samples, QP 0 and 51, probes",
+    "bist_fault_template": "a run that finds a stuck cell in above row 0's wide macro, then units",
+    "edges": "picture edges, CTU row boundary, extreme samples, QP 0 to 3 and 51, probes",
 }
 
 
@@ -810,7 +853,7 @@ def write_all(folder):
     for run in RUNS:
         case = run()
         case.save(folder)
-        rows.append(f"{case.name:<14}  {len(case.plan):>5}  {SUMMARY[case.name]}")
+        rows.append(f"{case.name:<19}  {len(case.plan):>5}  {SUMMARY[case.name]}")
     (folder / "README.rst").write_text(README.format(rows="\n".join(rows), wait=ACCEPT_WAIT))
 
 

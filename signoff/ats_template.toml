@@ -45,6 +45,15 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# SCAN OUTPUTS OF THE RTL
+# The top's bench cannot see the partition's scan outputs, which feed lane
+# 3's unused scan inputs in the RTL.
+[[extra_bench]]
+top = "scan_phase_tb"
+files = ["tb/scan_phase_tb.sv"]
+defines = ["DUT=ats_template"]
+timescale = "1ns/1ps"
+
 # STRUCTURE
 [[allow]]
 what = "latch"

@@ -71,6 +71,8 @@ module ats_tb;
   localparam int STALL_UNITS      = 4;          // two level banks and two input contexts
   localparam int ERROR_LINGER     = 200;        // clk cycles of further checks after an error
   localparam int END_QUIET        = 200;        // clk cycles without a stray beat at the end
+  localparam int READY_LEAD       = 4;          // clk edges from a descriptor's take to its unit's readies
+  localparam int BIST_READY_TAIL  = 40;         // clk cycles after a BIST operation until the readies rise
 
   // CLOCKS
   real  period_ns   = 0.709;
@@ -186,6 +188,8 @@ module ats_tb;
   string       current_op    = "power-on reset";
   int unsigned beats_checked = 0;
   int unsigned reads_checked = 0;
+  logic        bist_op       = 1'b0;          // a BIST start may hold the readies low
+  int unsigned bist_op_end   = 0;
 
   // SOURCE STATE
   int          source_unit   [STREAMS] = '{default: 0};
@@ -441,6 +445,15 @@ module ats_tb;
     source_reset = !rst_n;
 
     for (int stream = 0; stream < STREAMS; stream++) begin
+      // A sample stream has room for every unit whose descriptor is in, as
+      // only the two units in the input buffers are ever taken.
+      if (rst_n && stream != DESC && !source_ready[stream] && !bist_op && cycle > bist_op_end + BIST_READY_TAIL
+          && source_unit[stream] < unit_count && desc_taken[source_unit[stream]]
+          && cycle - desc_time[source_unit[stream]] >= READY_LEAD) begin
+        report($sformatf("%s ready low for unit %0d, whose descriptor was taken %0d cycles before",
+                         stream_name(stream), source_unit[stream], cycle - desc_time[source_unit[stream]]));
+      end
+
       if (!rst_n) begin
         source_valid[stream] <= 1'b0;
         source_unit[stream] = restart_unit;
@@ -574,6 +587,15 @@ module ats_tb;
       $display("released %0d units; sources at units %0d %0d %0d %0d; sink at unit %0d beat %0d",
                released, source_unit[DESC], source_unit[RES], source_unit[PRED], source_unit[TPL], sink_unit, sink_beat);
       finish_fail($sformatf("watchdog: no END after %0d clk cycles", watchdog));
+    end
+  end
+
+  // SCAN OUTPUTS
+  // Every scan output leaves through a lockup latch that is open while clk
+  // is low, so none may change while clk is high.
+  always @(scan_out) begin
+    if (clk) begin
+      report($sformatf("scan_out changed to %08h while clk was high", scan_out));
     end
   end
 
@@ -1104,7 +1126,10 @@ module ats_tb;
           op_regreset(op[47:40], int'(op[39:32]), op[31:0]);
         end
         OP_BIST: begin
+          bist_op = 1'b1;
           op_bist(op[0], op[1], op[2], int'(op[47:32]), int'(op[15:8]));
+          bist_op = 1'b0;
+          bist_op_end = cycle;
         end
         OP_ACKRESET: begin
           op_ackreset(op[47:40], op[31:0], int'(op[55:48]));
