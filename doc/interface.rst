@@ -50,6 +50,10 @@ scan_out           out   32     --        scan chain outputs
 In sample streams, sample i of a beat sits at bits [11i+10:11i] (residual)
 or [10i+9:10i] (others). Level i of a beat sits at ``ec_levels[16i+15:16i]``.
 
+``rst_n`` must be held low for at least 16 rising edges of ``clk``. A
+pulse of one to four cycles can let beats of a dropped unit leave on the
+``ec_`` stream after the reset; five and more were clean in simulation.
+
 Streams
 -------
 
