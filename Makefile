@@ -160,13 +160,29 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 	@CLOCK_TREE_BUILT=1 $(call layout,$*,detail_route,$(BUILD)/$*/global_route.odb)
 	@cat $(BUILD)/$*/detail_route.rpt
 
+# TIMING ECO
+# The top is repaired once more on its routed database against a setup
+# margin, since sign-off reads the partitions' views at the top a few ps
+# slower than the layout does.
+$(BUILD)/%/eco.hash: $(BUILD)/%/route.odb FORCE
+	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) tools/eco_hooks.tcl flow/report.tcl flow/eco.tcl)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
+	@echo "timing eco: $*"
+	@CLOCK_TREE_BUILT=1 $(call layout,$*,eco,$(BUILD)/$*/route.odb)
+	@cat $(BUILD)/$*/eco.rpt
+
+ROUTED_ats_lane     := route
+ROUTED_ats_template := route
+ROUTED_ats_top      := eco
+
 # The routed design with its extracted wires, netlist and constraints.
-$(BUILD)/%/final.hash: $(BUILD)/%/route.odb FORCE
+$(BUILD)/%/final.hash: $(BUILD)/%/$$(ROUTED_$$*).odb FORCE
 	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/final.tcl)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.hash
 	@echo "final: $*"
-	@CLOCK_TREE_BUILT=1 $(call layout,$*,final,$(BUILD)/$*/route.odb)
+	@CLOCK_TREE_BUILT=1 $(call layout,$*,final,$(BUILD)/$*/$(ROUTED_$*).odb)
 	@cat $(BUILD)/$*/final.rpt
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.sdc $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
