@@ -80,6 +80,15 @@ def main():
         route = read_figures(folder / "detail_route.rpt")
     except (OSError, ValueError) as error:
         print(f"detailed route report: {error}")
+    # A level that takes the timing ECO is routed again there, so its
+    # router violations count as well.
+    eco = None
+    if (folder / "eco.rpt").exists():
+        try:
+            eco = read_figures(folder / "eco.rpt")
+        except (OSError, ValueError) as error:
+            print(f"timing ECO report: {error}")
+            route = None
     overflow = None
     edges = 0
     try:
@@ -97,6 +106,9 @@ def main():
             continue
         unmatched += [f"{log.name}: {line.strip()}" for line in log.read_text(errors="replace").splitlines()
                       if UNMATCHED.search(line)]
+    if (folder / "eco.log").exists():
+        unmatched += [f"eco.log: {line.strip()}" for line in (folder / "eco.log").read_text(errors="replace").splitlines()
+                      if UNMATCHED.search(line)]
     for line in unmatched[:10]:
         print(line)
     judge("unmatched_constraints", None if missing_logs else float(len(unmatched)), lambda v: v == 0,
@@ -107,8 +119,12 @@ def main():
 
     # LAYOUT
     judge("overflow", overflow, lambda v: v == 0, f"tracks of global route overflow on {edges} gcell edges")
-    judge("router_violations", figure(route, "router_violations"), lambda v: v == 0,
-          "violations left by detailed routing")
+    violations = figure(route, "router_violations")
+    if (folder / "eco.rpt").exists():
+        violations = None if violations is None or figure(eco, "router_violations") is None \
+            else violations + figure(eco, "router_violations")
+    judge("router_violations", violations, lambda v: v == 0,
+          "violations left by detailed routing and the timing ECO")
     judge("unrouted_nets", figure(final, "unrouted_nets"), lambda v: v == 0, "signal nets without wires")
     judge("unconnected_supply", figure(final, "unconnected_supply_pins"), lambda v: v == 0,
           "supply pins on no net")

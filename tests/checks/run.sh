@@ -118,6 +118,9 @@ route unparsed_report "unparsed line 'setup_wns_ps'" "sed -i 's/^setup_wns_ps .*
 route unmatched "FAIL  route_ats_lane_unmatched_constraints: 1" \
   "echo \"[WARNING STA-0366] port 'scan_enable' not found.\" >> clock_tree.log"
 route missing_log "missing logs: scan_stitch.log" "rm scan_stitch.log"
+route eco_clean PASS "printf 'router_violations 0\\n' > eco.rpt"
+route eco_violations "FAIL  route_ats_lane_router_violations: 2" "printf 'router_violations 2\\n' > eco.rpt"
+route eco_unread "FAIL  route_ats_lane_router_violations: not read" "printf 'setup_wns_ps 1.0\\n' > eco.rpt"
 route overflow "FAIL  route_ats_lane_overflow: 2 tracks" \
   "printf 'violation type: Vertical congestion\n\tcomment: capacity:19 usage:21 congestion:2\n' > congestion_repair.rpt"
 route violations "FAIL  route_ats_lane_router_violations: 3" "sed -i 's/^router_violations .*/router_violations 3/' detail_route.rpt"
