@@ -46,3 +46,6 @@ route_6,ats_template,final,-18.9,-3212.7,6.8,137,0,22915,109115,first_signoff.rs
 route_3,ats_top,final,-204.2,-26617.3,11.5,22,0,105228,25448,first_signoff.rst
 route_4,ats_top,final,-77.2,-1024.9,11.5,1,0,,25333,first_signoff.rst
 route_5,ats_top,final,1.5,0,7.3,2,0,105238,24979,first_signoff.rst
+route_9,ats_lane,final,0.8,0,6.8,1,0,10514,66067,second_signoff.rst
+route_7,ats_template,final,-11.7,-308.7,8.4,24,0,24590,117926,second_signoff.rst
+route_6,ats_top,final,0.6,0,12.6,3,0,108056,26497,second_signoff.rst

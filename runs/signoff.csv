@@ -1,20 +1,20 @@
 name,figure,value
 ats_lane,bench_bist_cycles,3549
-ats_lane,bench_dep16_cycles,315
-ats_lane,bench_dep8_cycles,137
-ats_lane,cell_area_um2,9473.28
+ats_lane,bench_dep16_cycles,318
+ats_lane,bench_dep8_cycles,140
+ats_lane,cell_area_um2,9522.52
 ats_lane,core_area_um2,15695.1
 ats_lane,die_area_um2,16241
 ats_lane,excepted_endpoints,816
 ats_lane,exceptions,13
-ats_lane,hold_slack_ns,0.004085
+ats_lane,hold_slack_ns,0.006569
 ats_lane,multicycles,19
 ats_lane,period_ns,0.709
-ats_lane,power_mw,58.4934
-ats_lane,setup_slack_ns,-0.002107
+ats_lane,power_mw,58.4558
+ats_lane,setup_slack_ns,0.006427
 ats_lane,synth_cells,58439
 ats_lane,timed_endpoints,75612
-ats_lane,wire_length_um,318568
+ats_lane,wire_length_um,319634
 ats_template,bench_bist_cycles,3549
 ats_template,bench_dep16_cycles,315
 ats_template,bench_dep8_cycles,137
