@@ -82,13 +82,16 @@ done
 
 step scan_shift 1800 python3 scripts/scan_shift.py --stage final
 
-# EQUIVALENCE OF THE SYNTHESIZED NETLISTS
-# The routed netlists' proof against the RTL ended undecided on the lane
-# after 14 minutes, so CI proves the synthesized ones; sign-off's equiv
-# check compares each layout with its synthesized netlist.
+# EQUIVALENCE TO THE RTL
+# The routed lane's proof ended undecided after 14 and 29 minutes, and the
+# routed top's partitions' scan inputs are driven by its stitching, which
+# the RTL lacks, so CI proves every synthesized netlist and the routed
+# template partition; sign-off's equiv check compares each layout with its
+# synthesized netlist.
 for level in ats_lane ats_template ats_top; do
   step "equiv_$level" 3600 bash tools/equiv.sh "$level"
 done
+step equiv_ats_template_final 3600 bash tools/equiv.sh ats_template build/ats_template/final.v ats_template_final
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 for level in ats_lane ats_template ats_top; do
