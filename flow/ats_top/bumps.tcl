@@ -13,7 +13,7 @@ set keep_out_y [expr {$die_height - $keep_out}]
 
 set sources [open $build_dir/power_sources.toml w]
 puts $sources "\[power\]"
-foreach net {VDD VSS} first {25.0 50.0} {
+foreach net {VDD VSS} first_y {25.0 50.0} {
   set straps {}
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
@@ -24,8 +24,8 @@ foreach net {VDD VSS} first {25.0 50.0} {
     }
   }
   set points {}
-  for {set x $first} {$x + $pad_half <= $die_width} {set x [expr {$x + $pad_pitch}]} {
-    for {set y $first} {$y + $pad_half <= $die_height} {set y [expr {$y + $pad_pitch}]} {
+  for {set x 25.0} {$x + $pad_half <= $die_width} {set x [expr {$x + $pad_pitch}]} {
+    for {set y $first_y} {$y + $pad_half <= $die_height} {set y [expr {$y + $pad_pitch}]} {
       if {$x + $pad_half > $keep_out_x && $y + $pad_half > $keep_out_y} {
         continue
       }

@@ -53,17 +53,20 @@ foreach {first second} {u_lane0 u_template u_template u_lane1} {
 }
 
 # INPUT BUFFERS
-# The eight input buffers stand in a column at the west edge, centred on the
-# channel between lanes 0 and 2, mirrored to face east: the residual leaves
-# them through that channel and the other streams along the template.
+# The eight input buffers stand in a column in the west strip, centred on
+# the channel between lanes 0 and 2, mirrored to face east: the residual
+# leaves them through that channel and the other streams along the
+# template. Together they draw 74 mW, so the column stands under the first
+# column of bump pads, 18 um in from the core's edge; at the edge their
+# current reached the VSS bumps over 46 um of M8, and the drop was 7.4%.
+set buffer_inset 18.0
 set buffers [find_macros {^u_input\.g_(res|pred|tpl)\[[0-9]\]\.}]
 lassign [size_of [lindex $buffers 0]] buffer_width buffer_height
 set buffer_low [expr {$core_middle - [llength $buffers] * $buffer_height / 2}]
 set y $buffer_low
 foreach buffer $buffers {
-  set y [place_on_straps $buffer $core_left $y MY]
+  set y [place_on_straps $buffer [expr {$core_left + $buffer_inset}] $y MY]
 }
-set buffer_high $y
 
 # KEEP-OUT
 # The monitor's corner is closed to cells, wires and the grid on every layer.
@@ -104,9 +107,9 @@ foreach row $rows {
 }
 
 # PINS
-# The intra predictor's ports are on the west edge clear of the input
-# buffers, the entropy coder's on the east edge, and the register port,
-# test, clock and reset on the north edge over the template's column.
+# The intra predictor's ports are on the west edge, the entropy coder's on
+# the east edge, and the register port, test, clock and reset on the north
+# edge over the template's column.
 set west_pins {}
 set east_pins {}
 set north_pins {}
@@ -123,5 +126,4 @@ set north_high [expr {$east_lanes}]
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
-lappend pin_excludes -exclude left:[expr {$buffer_low - 2}]-[expr {$buffer_high + 2}]
 lappend pin_excludes -exclude right:[expr {$core_top + $core_margin - $keep_out - 2}]-[expr {$core_top + $core_margin}]

@@ -1,14 +1,16 @@
 # UPPER GRID
 # M7 straps join the top's M6 straps and the partitions' M6 pins. M8 and M9
 # carry power only, as a mesh fed at the bumps. A bump pad of each rail
-# stands every 50 um, VDD pads centred at 25 um plus multiples of 50 and VSS
-# pads 25 um further in x and y. The mesh's offset puts a VDD strap under
-# the centre of every VDD pad and two VSS straps under every VSS pad. The
-# cut pitches keep the deck's spacing of V6 and V8, which the default via
-# arrays break.
+# stands every 50 um, in columns at 25 um plus multiples of 50, with VDD
+# pads at 25 um plus multiples of 50 in y and VSS pads 25 um above them.
+# The mesh's offset puts a VDD strap under the centre of every VDD pad and
+# two VSS straps under every VSS pad. M8 and M9 are as wide as the kit
+# allows (2 um), since the input buffers' 74 mW reach the bumps over them.
+# The cut pitches keep the deck's spacing of V6 and V8, which the default
+# via arrays break.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 6.25 -offset 5.17
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 6.25 -offset 5.17
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.25 -offset 4.97
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 6.25 -offset 4.97
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
