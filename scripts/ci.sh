@@ -82,6 +82,10 @@ done
 
 step scan_shift 1800 python3 scripts/scan_shift.py --stage final
 
+# The top's sign-off feeds its grid at the bump points that its floorplan
+# writes; the committed copy must be the one that this layout wrote.
+step bump_points 60 bash -c "tail -n +3 signoff/ats_top_bumps.toml | cmp - build/ats_top/power_sources.toml"
+
 # EQUIVALENCE TO THE RTL
 # The routed lane's proof ended undecided after 14 and 29 minutes, and the
 # routed top's partitions' scan inputs are driven by its stitching, which

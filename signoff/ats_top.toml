@@ -1,4 +1,4 @@
-include = "signoff/ats_top.limits.toml"
+include = ["signoff/ats_top.limits.toml", "signoff/ats_top_bumps.toml"]
 design = "design.json"
 patience = 4
 
