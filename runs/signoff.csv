@@ -16,18 +16,18 @@ ats_lane,synth_cells,58439
 ats_lane,timed_endpoints,75612
 ats_lane,wire_length_um,319634
 ats_template,bench_bist_cycles,3549
-ats_template,bench_dep16_cycles,315
-ats_template,bench_dep8_cycles,137
-ats_template,cell_area_um2,15447.2
-ats_template,core_area_um2,34746
-ats_template,die_area_um2,35561.3
+ats_template,bench_dep16_cycles,318
+ats_template,bench_dep8_cycles,140
+ats_template,cell_area_um2,17118.4
+ats_template,core_area_um2,37370.8
+ats_template,die_area_um2,38216.2
 ats_template,excepted_endpoints,2056
 ats_template,exceptions,13
-ats_template,hold_slack_ns,0.006096
+ats_template,hold_slack_ns,0.004396
 ats_template,multicycles,19
 ats_template,period_ns,0.709
-ats_template,power_mw,96.2588
-ats_template,setup_slack_ns,-0.025084
-ats_template,synth_cells,85748
-ats_template,timed_endpoints,157069
-ats_template,wire_length_um,877569
+ats_template,power_mw,100.381
+ats_template,setup_slack_ns,-0.00783
+ats_template,synth_cells,92712
+ats_template,timed_endpoints,180951
+ats_template,wire_length_um,909762
