@@ -48,4 +48,5 @@ route_4,ats_top,final,-77.2,-1024.9,11.5,1,0,,25333,first_signoff.rst
 route_5,ats_top,final,1.5,0,7.3,2,0,105238,24979,first_signoff.rst
 route_9,ats_lane,final,0.8,0,6.8,1,0,10514,66067,second_signoff.rst
 route_7,ats_template,final,-11.7,-308.7,8.4,24,0,24590,117926,second_signoff.rst
-route_6,ats_top,final,0.6,0,12.6,3,0,108056,26497,second_signoff.rst
+route_6,ats_top,final,8.5,0,12.6,3,0,,26506,second_signoff.rst
+route_7,ats_top,final,8.9,0,9.4,41,0,107963,25240,second_signoff.rst
