@@ -243,6 +243,21 @@ $(foreach l,$(LEVELS),$(eval $(call level_views,$(l))))
 
 views: $(foreach l,$(LEVELS),$(BUILD)/views/$(l)/$(l).gds)
 
+# SIGN-OFF
+# Every level built to GDS from what is committed, then the sign-off of each
+# level in turn (a partition's run must exist before the top's) and the
+# project's own checks on the built design. Not part of CI.
+.PHONY: signoff
+signoff: gds-all views
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || exit 1; \
+	  python3 scripts/check_route.py $$level || exit 1; \
+	done
+	@python3 scripts/scan_shift.py --stage final
+	@python3 scripts/bist_faults.py
+	@bash scripts/fourstate.sh
+	@$(MAKE) --no-print-directory flat-timing
+
 # PICTURES
 # Drawn by OpenROAD from the DEF, with the supply grid on the floorplan only.
 picture_lefs = $(foreach m,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) \
