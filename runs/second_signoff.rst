@@ -126,3 +126,87 @@ The drop at the clock tree's root buffer is gone with the rebuilt tree.
 The worst setup paths are the prediction edge inputs, whose port budget
 counts from the register nearest the mean clock arrival, and four
 residual registers of the inverse transform's row pass at -2.6 ps.
+
+Top
+---
+
+The top's whole run (``signoff_top_3``) ends ``SIGNOFF OPEN``: 25 checks
+pass, and equiv, rtl, ir, slack and levels are open on their pending
+rows::
+
+  OPEN  equiv        5 of 6 items passed
+  OPEN  rtl          4 of 6 items passed
+  OPEN  slack        69 of 72 items passed
+        fail min_period/func/SS: -0.00635 ns (at least 0), u_template/clk
+  OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 2.6937 % (at most 2), 18.9 mV at u_lane0 (106.326, 204.189)
+        fail drop/VSS: 2.051 % (at most 2), 14.4 mV at u_lane3 (432.054, 64.827)
+  OPEN  levels       1 of 2 items passed
+        fail ats_template: build/signoff/ats_template/report.json says OPEN
+  SIGNOFF OPEN ats_top (not signed off): 25 passed; open: equiv, rtl, ir,
+        slack, levels
+
+==============================  ======================================
+figure                          top
+==============================  ======================================
+setup, SS (every mode)          +14.1 ps
+hold, FF                        +6.8 ps
+static drop VDD / VSS           2.69% / 2.05% at the bumps (limit 2%)
+power, TT, workload             421.6 mW, the whole design
+clock latency SS, skew, slew    605 ps, 48 ps, 31 ps at TT
+coverage lines / branches       99.2% / 98.7%
+mutants all / control           97% / 90% (three survivors, each
+                                functionally equivalent)
+==============================  ======================================
+
+Setup and hold are met on the partitions' views after the timing ECO
+(its first sign-off slack check, before the ECO, read -6.2 ps on lane 2's
+level outputs). The minimum period is the template partition's own setup
+miss, carried by its timing view.
+
+The drop was first judged as the first run had it, with every M9 strap
+as an ideal source: 1.02% (VDD) and 1.96% (VSS) with the register files'
+own M6 and M7 straps. Fed at the bump points, as the plan asks, the same
+layout dropped 3.55% and 7.42% at the register files in the west column,
+which draw 9.2 mW each at the workload; with the column under the first
+column of pads, VSS pads in the VDD pads' columns and 2 um M8 and M9
+straps, the register files are within the limit and the worst points are
+now the partitions' own current points, midway between two of the top's
+10.8 um M7 straps over them. A trial build with M7 straps every 5.4 um
+over the partitions was routed in a scratch folder: its clock wires
+detoured, and hold at the packer missed by 22 ps after the ECO, so it
+was not taken.
+
+The three mutants that survive in the top's run are functionally
+equivalent: ``half`` in the template cost is always written before it is
+read in both of the cost's two mutants, and the quantizer's
+``tag_valid`` without reset only changes state that the next unit's
+start clears. The lockup latch mutants are caught from the all-ones
+start that the mutant check uses, and may pass from another start.
+
+Flat timing and equivalence
+---------------------------
+
+Flat timing of the whole design (``make flat-timing``, every mode at SS
+and FF): every path between levels meets, setup +29.3 ps at SS and hold
++27.6 ps at FF. Inside the levels, hold is +6.8 ps (FF) in the
+functional modes and +3.2 ps in shift; the setup misses of -34.4 ps are
+all at the top's ports, whose budgets the flat session counts from the
+mean of all levels' registers.
+
+The routed template partition is proved equal to its RTL in 34 s. The
+routed lane's proof ended undecided after 29 minutes with its reset
+named, as after 14 minutes without it. Every synthesized netlist is
+proved equal to its RTL.
+
+Not run or not closed
+---------------------
+
+* The template partition misses setup at SS by 7.8 ps.
+* The top's drop at its bumps misses 2% at the partitions' current
+  points.
+* Sign-off's equiv and rtl checks cannot take the top's stitching into
+  the partitions' scan inputs (``tool:`` rows); the scan shift
+  simulation of all 32 chains through the routed netlists passes.
+* A ``rst_n`` pulse of one to four cycles can let beats of a dropped unit
+  leave on ``ec_``; the interface now asks for 16 cycles.
