@@ -159,9 +159,11 @@ mutants all / control           97% / 90% (three survivors, each
                                 functionally equivalent)
 ==============================  ======================================
 
-Setup and hold are met on the partitions' views after the timing ECO
-(its first sign-off slack check, before the ECO, read -6.2 ps on lane 2's
-level outputs). The minimum period is the template partition's own setup
+Setup and hold are met on the partitions' views after the timing ECO.
+The top as first rebuilt read +0.6 ps in the layout and -6.2 ps in a
+sign-off slack check, on lane 2's level outputs; the ECO took that layout
+to +8.5 ps (``route_6``), and the same stage took the layout with the new
+grid and floorplan to +8.9 ps (``route_7``). The minimum period is the template partition's own setup
 miss, carried by its timing view.
 
 The drop was first judged as the first run had it, with every M9 strap
