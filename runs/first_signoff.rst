@@ -194,7 +194,7 @@ partition's is in the multiplier array, the inverse transform's column
 sums and its level inputs. Its VSS drop is at the root buffer of the
 clock tree (BUFx24) beside the south macro row.
 
-The routed netlists' own equivalence run against the RTL (``eqcheck``)
+The routed netlists' own equivalence run against the RTL (``tools/equiv.sh``)
 proved the template partition in 34 s, ended undecided on the lane after
 14 minutes, and found differences at the top at the partitions' scan
 inputs, which the top's scan stitching drives and the RTL does not. CI
