@@ -180,10 +180,12 @@ detoured, and hold at the packer missed by 22 ps after the ECO, so it
 was not taken.
 
 The three mutants that survive in the top's run are functionally
-equivalent: ``half`` in the template cost is always written before it is
-read in both of the cost's two mutants, and the quantizer's
-``tag_valid`` without reset only changes state that the next unit's
-start clears. The lockup latch mutants are caught from the all-ones
+equivalent by our reading of the RTL, which no tool has proved:
+``half`` in the template cost is always written before it is read in
+both of the cost's two mutants, and the quantizer's ``tag_valid``
+without reset only changes state that the next unit's start clears
+(short mid-traffic resets of 5 and 6 cycles at 69 delays gave the same
+results with and without that mutant). The lockup latch mutants are caught from the all-ones
 start that the mutant check uses, and may pass from another start.
 
 Flat timing and equivalence
