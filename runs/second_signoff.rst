@@ -184,7 +184,7 @@ equivalent by our reading of the RTL, which no tool has proved:
 ``half`` in the template cost is always written before it is read in
 both of the cost's two mutants, and the quantizer's ``tag_valid``
 without reset only changes state that the next unit's start clears
-(short mid-traffic resets of 5 and 6 cycles at 69 delays gave the same
+(short mid-traffic resets of 5 and 6 cycles, 100 to 790 cycles in, gave the same
 results with and without that mutant). The lockup latch mutants are caught from the all-ones
 start that the mutant check uses, and may pass from another start.
 
