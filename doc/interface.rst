@@ -50,9 +50,28 @@ scan_out           out   32     --        scan chain outputs
 In sample streams, sample i of a beat sits at bits [11i+10:11i] (residual)
 or [10i+9:10i] (others). Level i of a beat sits at ``ec_levels[16i+15:16i]``.
 
-``rst_n`` must be held low for at least 16 rising edges of ``clk``. A
-pulse of one to four cycles can let beats of a dropped unit leave on the
-``ec_`` stream after the reset; five and more were clean in simulation.
+Any low pulse of ``rst_n`` that its synchronizer samples gives the whole
+reset sequence, however short the pulse. A pulse that covers one full
+``clk`` period plus the setup and hold time of a flop is always sampled,
+and a shorter one gives either the whole sequence or none. Edges below are
+rising edges of ``clk``, counted from the first one at which ``rst_n`` is
+sampled low or high. Either count can be one edge later where the
+synchronizer's first flop resolves late.
+
+* Transfers at the 5th edge after ``rst_n`` falls and before it still
+  belong to the traffic before the reset.
+* From the 6th edge after the fall to the 21st edge after ``rst_n`` rises,
+  every ready and ``ec_valid`` are low. The pipe is then in reset for at
+  least 17 cycles, so the ``reg_clk`` side always sees it.
+* At the 22nd edge after ``rst_n`` rises the ports accept again. A
+  descriptor offered then is taken at that edge as the first unit after the
+  reset, and a register access raised then is served as usual.
+
+A source or sink that restarts when ``rst_n`` rises therefore needs
+``rst_n`` low for at least five cycles. After a shorter pulse it must count
+the transfers up to the 5th edge after the fall as part of the traffic
+before the reset, because the beats of the dropped units can still be
+transferred until then.
 
 Streams
 -------
@@ -175,11 +194,31 @@ QP or LAMBDA written while units flow      Each unit uses the values latched whe
                                            descriptor was accepted. A write acknowledged
                                            before a descriptor is accepted applies to
                                            it; any later descriptor sees it too.
-Back-to-back accesses                      Each access completes in order. A read after
-                                           a write to the same register returns the
-                                           written value.
-CONTROL hold set while a unit flows        Units already accepted finish; no further
-                                           descriptor is accepted.
+Back-to-back accesses                      Each access completes in order, because a
+                                           new request is forwarded only after the
+                                           acknowledge of the last one is seen low. A
+                                           read after a write to the same register
+                                           returns the value as stored (QP at most 51).
+CONTROL write with clear set               UNIT_COUNT is cleared, and the same write
+                                           sets hold from bit 0, so a clear with bit 0
+                                           at 0 also releases hold.
+UNIT_COUNT clear as a unit leaves          The clear wins, and a unit whose last beat
+                                           leaves in the cycle in which the write is
+                                           performed is not counted.
+STATUS read while units flow               The value is that of the clk cycle in which
+                                           the read is performed. The order against a
+                                           unit taken or leaving at about that time is
+                                           free.
+CONTROL hold set while a unit flows        Units already accepted finish. A descriptor
+                                           offered while the write is in progress may
+                                           still be accepted, and none is accepted once
+                                           reg_ack of the write has risen.
+Descriptor while its level bank is busy    Accepted as soon as a unit context is free.
+                                           The unit starts only when the level bank
+                                           that it will use has sent its last beat, so
+                                           with ec_ready low at most four units are
+                                           taken and not yet out, and the loop stops
+                                           until the bank drains.
 BIST start while busy                      Refused: BIST_STATUS refused is set, running
                                            and done are unchanged, nothing else changes.
                                            Every ip ready is low for a few cycles while
@@ -192,15 +231,59 @@ BIST start while idle                      Every ip ready falls, the controller 
                                            done (and fail if any macro failed) and
                                            raises the readies. A descriptor offered
                                            while it runs waits.
-BIST start while BIST runs                 Ignored.
-Register access while BIST runs            Completes as usual.
+BIST start while BIST runs                 Ignored, from the first start until its run
+                                           ends or it is refused.
+Register write while BIST runs             Completes as usual. QP, LAMBDA and CONTROL
+                                           take the new value, which applies to the
+                                           descriptors taken after the run. A hold set
+                                           during the run keeps every descriptor out
+                                           after it.
+BIST registers read while BIST runs        Completes as usual. A run clears done, fail
+                                           and refused when it begins, so BIST_STATUS
+                                           reads 0x1 and STATUS bit 2 is set.
+                                           BIST_FAIL_LO and BIST_FAIL_HI read 0 until
+                                           they take the run's bits, 10 cycles before
+                                           done rises. BIST_FIRST is set at the first
+                                           failing read, during the run. BIST_CYCLES
+                                           holds the count of the last completed run.
+                                           Every read that follows reg_ack of the start
+                                           shows running or refused.
+BIST select change                         Only the BIST controller changes the select,
+                                           when a run begins and when it ends. For 10
+                                           cycles after each change no SRAM is
+                                           accessed, bist_valid is low and every ip
+                                           ready stays low. Every macro's sticky fail
+                                           bit clears when the select rises.
+scan_en or test_mode raised in traffic     Not allowed. While scan_en is high every
+                                           flop takes its scan input and every clock
+                                           gate is open, and test_mode moves the
+                                           register port onto clk through a mux that
+                                           can clip a clock pulse. The state of the
+                                           pipe and of the registers is lost, and both
+                                           resets must be applied with both inputs low
+                                           before traffic resumes.
+rst_n during a BIST run                    The run stops, and the select returns to the
+                                           functional side with the reset. After the
+                                           reset BIST_STATUS and the fail registers
+                                           read 0, and the input buffers and the
+                                           template store are empty. A result needs a
+                                           new start.
+Descriptor offered as a reset ends         It waits while the readies are low and is
+                                           taken at the first edge at which
+                                           ip_desc_ready is high, when every level is
+                                           out of reset. It is the first unit after the
+                                           reset.
+reg_req high while reg_rst_n is low        reg_ack stays low. The access is performed
+                                           once after reg_rst_n rises, and reg_ack then
+                                           rises as usual.
 rst_n alone                                Every unit in flight is dropped, the input
                                            buffers and all registers are cleared and
                                            the template store is marked empty. Every
-                                           ready and reg_ack is low while rst_n is low
-                                           and until the pipe is out of reset. The
-                                           sources and the entropy coder restart at a
-                                           unit boundary with rst_n. A later unit whose
+                                           ready, ec_valid and reg_ack is low while the
+                                           pipe is in reset, with the timing given
+                                           under Ports. The sources and the entropy
+                                           coder restart at a unit boundary with the
+                                           reset. A later unit whose
                                            descriptor marks a neighbour available but
                                            whose neighbour has not been written back
                                            since the reset treats it as unavailable.
@@ -218,3 +301,28 @@ reg_rst_n alone                            The clk side is untouched. An access 
                                            restarts with reg_rst_n.
 Access in the first cycle after a reset    Served as usual.
 =========================================  ============================================
+
+The testbench makes these cases happen in the runs below, whose plusargs
+are given in the implementation plan, section Testbench. The other cases
+follow from the RTL, and no bench run makes them happen: a register write
+or a second start while BIST runs, a UNIT_COUNT clear in the cycle in which
+a unit leaves, ``reg_req`` held through ``reg_rst_n``, and ``scan_en`` or
+``test_mode`` raised in traffic.
+
+============  =================================================================
+run           cases
+============  =================================================================
+qp_lambda     QP or LAMBDA written while units flow
+regmap        back-to-back accesses, CONTROL write with clear set, CONTROL hold
+              set while a unit flows, STATUS read while units flow
+backpressure  descriptor while its level bank is busy
+bist          BIST start while busy, while idle and racing a unit's release,
+              BIST registers read while BIST runs
+reset         rst_n alone, rst_n while reg_ack is high, rst_n during an access
+              not yet taken, rst_n during a BIST run, descriptor offered as a
+              reset ends, access in the first cycle after a reset, rst_n
+              pulses of 1, 2, 4 and 15 cycles
+regreset      reg_rst_n alone, access in the first cycle after it
+every run     BIST select change, by the settling assertion in every SRAM
+              wrapper
+============  =================================================================

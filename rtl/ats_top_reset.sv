@@ -12,8 +12,13 @@ module ats_top_reset (
 );
 
   // PIPE RESET
-  logic rst_sync;
-  logic top_rst_stage;
+  localparam int HOLD_CYCLES = 16;
+
+  logic       rst_sync;
+  logic [3:0] hold_count;
+  logic       hold_done;
+  logic       pipe_rst_n;
+  logic       top_rst_stage;
 
   ats_sync u_rst_sync (
     .clk   (clk),
@@ -22,11 +27,30 @@ module ats_top_reset (
     .q     (rst_sync)
   );
 
-  // The partitions register this once more at their pins, so both paths are
-  // two flops long after the synchronizer and every level leaves reset together.
+  // HOLD COUNT
+  // Every pulse that the synchronizer sees holds the pipe in reset for
+  // HOLD_CYCLES more cycles. The reg_clk side must see back_alive low across
+  // two of its edges, and a BIST select dropped by the reset must settle for
+  // ten cycles before the first macro access.
   always_ff @(posedge clk) begin
-    partition_rst_n <= rst_sync;
-    top_rst_stage   <= rst_sync;
+    if (!rst_sync) begin
+      hold_count <= '0;
+      hold_done  <= 1'b0;
+    end else if (!hold_done) begin
+      hold_count <= hold_count + 4'd1;
+      hold_done  <= hold_count == 4'(HOLD_CYCLES - 1);
+    end
+  end
+
+  // The synchronizer output also clears the reset directly, so the count
+  // adds no cycle before the ports see a reset.
+  assign pipe_rst_n = rst_sync & hold_done;
+
+  // The partitions register this once more at their pins, so both paths are
+  // two flops long after the hold count and every level leaves reset together.
+  always_ff @(posedge clk) begin
+    partition_rst_n <= pipe_rst_n;
+    top_rst_stage   <= pipe_rst_n;
     top_rst_n       <= top_rst_stage;
   end
 

@@ -50,9 +50,17 @@ module ats_tb;
 
   // CHECK MARGINS
   // Each reset reaches the ports through a two-stage synchronizer and the
-  // reset registers behind it, so the in-reset checks start a few edges late.
-  localparam int RESET_ENTRY      = 8;          // clk edges after rst_n falls
-  localparam int RESET_EXIT       = 3;          // clk edges after rst_n rises
+  // reset registers behind it, so transfers go on for a few edges after
+  // rst_n falls. The pipe then stays in reset for a fixed count after the
+  // synchronizer, so the ports accept again a fixed number of edges after
+  // rst_n rises, whatever the pulse.
+  localparam int RESET_TAIL       = 5;          // last clk edge after rst_n falls with a transfer
+  localparam int RESET_ENTRY      = 6;          // clk edges after rst_n falls
+  localparam int RESET_EXIT       = 21;         // clk edges after rst_n rises
+  localparam int RESET_ACCEPT     = 22;         // clk edge of the first take after rst_n rises
+  localparam int MAX_PULSES       = 8;
+  localparam int PULSE_WIDTHS [4] = '{1, 2, 4, 15};   // clk cycles of the rst_n pulses unless +pulses is given
+  localparam int PULSE_BUDGET     = 6000;       // watchdog cycles for one pulse and its rerun
   localparam int RESET_READ_HOLD  = 100;        // clk cycles of a RESET with a read inside
   localparam int REG_ENTRY        = 5;          // reg_clk edges after a reset falls
   localparam int REG_RECOVERY     = 12;         // reg_clk edges after a reset rises
@@ -190,6 +198,13 @@ module ats_tb;
   int unsigned reads_checked = 0;
   logic        bist_op       = 1'b0;          // a BIST start may hold the readies low
   int unsigned bist_op_end   = 0;
+  int          release_start = 0;             // first unit of the last UNITS
+  logic        reset_state   = 1'b1;          // no operation but reads and waits since the last reset
+  logic        release_reset = 1'b0;          // the last UNITS came in reset_state
+  int          pulse_width   [MAX_PULSES];
+  int          pulse_count   = 0;
+  logic        pulses_done   = 1'b0;
+  logic        input_since_reset = 1'b0;      // a unit has sent all its input since rst_n was low
 
   // SOURCE STATE
   int          source_unit   [STREAMS] = '{default: 0};
@@ -197,6 +212,20 @@ module ats_tb;
   int          source_gap    [STREAMS] = '{default: 0};
   logic [31:0] source_random [STREAMS] = '{default: 32'd1};
   logic        source_reset  = 1'b0;
+
+  // PEER RESET
+  // The sources and the sink restart at the edge at which rst_n is first
+  // seen low and count every transfer up to RESET_TAIL edges after it as
+  // part of the traffic before the reset, which only matters for a pulse
+  // shorter than that.
+  logic                  rst_n_seen = 1'b0;
+  logic [RESET_TAIL-2:0] fall_edges = '0;
+  wire                   peer_reset = !rst_n || fall_edges != '0;
+
+  always @(posedge clk) begin
+    rst_n_seen <= rst_n;
+    fall_edges <= {fall_edges[RESET_TAIL-3:0], rst_n_seen && !rst_n};
+  end
 
   logic        desc_taken    [MAX_UNITS];
   int unsigned desc_time     [MAX_UNITS];
@@ -295,8 +324,31 @@ module ats_tb;
     end
   endtask
 
+  task automatic parse_pulses(input string list);
+    int  value;
+    byte character;
+
+    value = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      character = (i < list.len()) ? list.getc(i) : ",";
+      if (character == ",") begin
+        if (value == 0 || pulse_count == MAX_PULSES) begin
+          finish_fail($sformatf("+pulses takes up to %0d widths of 1 cycle or more, got %s", MAX_PULSES, list));
+        end
+        pulse_width[pulse_count] = value;
+        pulse_count++;
+        value = 0;
+      end else if (character >= "0" && character <= "9") begin
+        value = value * 10 + int'(character - "0");
+      end else begin
+        finish_fail({"+pulses takes widths in clk cycles with commas between them, got ", list});
+      end
+    end
+  endtask
+
   task automatic load_case();
     string folder;
+    string pulse_list;
     int    beats;
     int    pred_beats;
     int    tpl_beats;
@@ -311,6 +363,14 @@ module ats_tb;
     end
     if ($test$plusargs("ec=random")) begin
       sink_mode = SINK_RANDOM;
+    end
+    if ($value$plusargs("pulses=%s", pulse_list)) begin
+      parse_pulses(pulse_list);
+    end else begin
+      foreach (PULSE_WIDTHS[i]) begin
+        pulse_width[i] = PULSE_WIDTHS[i];
+      end
+      pulse_count = $size(PULSE_WIDTHS);
     end
 
     for (int i = 0; i < MAX_UNITS; i++) begin
@@ -379,7 +439,7 @@ module ats_tb;
     longint      bound;
     logic [63:0] op;
 
-    bound = 30000 + 2000 * longint'(unit_count);
+    bound = 30000 + 2000 * longint'(unit_count) + longint'(PULSE_BUDGET) * longint'(pulse_count);
     for (int pc = 0; pc < MAX_OPS; pc++) begin
       op = ops_mem[pc][63:0];
       if (ops_mem[pc][64]) begin
@@ -430,31 +490,32 @@ module ats_tb;
       input_streams[unit]++;
       if (input_streams[unit] == STREAMS) begin
         input_time[unit] = cycle;
+        input_since_reset = 1'b1;
       end
     end
   endtask
 
   // The descriptor stream is handled first, so a beat taken with its descriptor is allowed.
   always @(posedge clk) begin
-    if (!rst_n && !source_reset) begin
+    if (peer_reset && !source_reset) begin
       for (int unit = restart_unit; unit < MAX_UNITS; unit++) begin
         desc_taken[unit] = 1'b0;
         input_streams[unit] = 0;
       end
     end
-    source_reset = !rst_n;
+    source_reset = peer_reset;
 
     for (int stream = 0; stream < STREAMS; stream++) begin
       // A sample stream has room for every unit whose descriptor is in, as
       // only the two units in the input buffers are ever taken.
-      if (rst_n && stream != DESC && !source_ready[stream] && !bist_op && cycle > bist_op_end + BIST_READY_TAIL
+      if (!peer_reset && stream != DESC && !source_ready[stream] && !bist_op && cycle > bist_op_end + BIST_READY_TAIL
           && source_unit[stream] < unit_count && desc_taken[source_unit[stream]]
           && cycle - desc_time[source_unit[stream]] >= READY_LEAD) begin
         report($sformatf("%s ready low for unit %0d, whose descriptor was taken %0d cycles before",
                          stream_name(stream), source_unit[stream], cycle - desc_time[source_unit[stream]]));
       end
 
-      if (!rst_n) begin
+      if (peer_reset) begin
         source_valid[stream] <= 1'b0;
         source_unit[stream] = restart_unit;
         source_beat[stream] = 0;
@@ -514,10 +575,11 @@ module ats_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (peer_reset) begin
       sink_unit = restart_unit;
       sink_beat = 0;
       sink_holding = 1'b0;
+      input_since_reset = 1'b0;
     end else begin
       if (sink_holding && (!ec_valid || {ec_side, ec_levels} != sink_held)) begin
         report($sformatf("an output beat changed before it was taken: side %04h levels %016h, then valid %0b side %04h levels %016h",
@@ -528,6 +590,11 @@ module ats_tb;
 
       if (sink_beat == 0 && sink_unit < skip_to) begin
         sink_unit = skip_to;
+      end
+      // No unit has reached the pipe in full since the reset, so a beat can
+      // only belong to a unit that the reset dropped.
+      if (ec_valid && !input_since_reset) begin
+        report($sformatf("ec_valid with no unit sent in full since the reset: side %04h levels %016h", ec_side, ec_levels));
       end
       if (ec_valid && ec_ready) begin
         sink_take();
@@ -552,6 +619,7 @@ module ats_tb;
   int          pipe_reset_age = 0;              // clk edges seen with rst_n low
   int          pipe_run_age   = 0;              // clk edges seen with rst_n high
   int          pipe_reset_len = 0;              // clk edges of the last rst_n low
+  logic        pipe_held      = 1'b1;           // rst_n low or the pipe still in reset after it
   int unsigned ready_cycles   = 0;              // clk cycles with any ip ready high
 
   always @(posedge clk) begin
@@ -564,11 +632,12 @@ module ats_tb;
       pipe_run_age++;
       pipe_reset_age = 0;
     end
+    pipe_held = !rst_n || pipe_run_age <= RESET_EXIT;
     if (source_ready != '0) begin
       ready_cycles++;
     end
 
-    // A pulse shorter than the entry margin has no window to check.
+    // Every pulse, however short, holds the pipe in reset to the exit margin.
     if ((!rst_n && pipe_reset_age >= RESET_ENTRY) ||
         (rst_n && pipe_run_age <= RESET_EXIT && pipe_reset_len + pipe_run_age >= RESET_ENTRY)) begin
       if (source_ready != '0) begin
@@ -602,7 +671,7 @@ module ats_tb;
   // REGISTER PORT CHECKS
   int          reg_reset_age  = 0;              // reg_clk edges seen with reg_rst_n low
   int          pipe_reset_reg = 0;              // reg_clk edges seen with rst_n low
-  int          reg_calm       = 0;              // reg_clk edges since either reset was low
+  int          reg_calm       = 0;              // reg_clk edges since either reset was on
   logic        ack_before     = 1'b0;
   logic        req_before     = 1'b0;
   logic        we_before      = 1'b0;
@@ -611,7 +680,7 @@ module ats_tb;
   always @(posedge reg_clk) begin
     reg_reset_age = reg_rst_n ? 0 : reg_reset_age + 1;
     pipe_reset_reg = rst_n ? 0 : pipe_reset_reg + 1;
-    reg_calm = (reg_rst_n && rst_n) ? reg_calm + 1 : 0;
+    reg_calm = (reg_rst_n && !pipe_held) ? reg_calm + 1 : 0;
 
     if (reg_reset_age >= REG_ENTRY && reg_ack) begin
       report("reg_ack high while reg_rst_n is low");
@@ -749,6 +818,10 @@ module ats_tb;
 
   // OPERATIONS
   task automatic op_drain();
+    if (pulse_count > 0 && !pulses_done && release_reset && released == unit_count && release_start < released) begin
+      op_pulses();
+      pulses_done = 1'b1;
+    end
     while (sink_unit < released) begin
       @(negedge clk);
     end
@@ -796,6 +869,75 @@ module ats_tb;
     end
     if (ack_seen_ns < rise_ns) begin
       report("a read raised while rst_n was low was acknowledged before rst_n rose");
+    end
+  endtask
+
+  // Pulses of rst_n while the last release leaves, in a case whose last
+  // release starts from the reset state, each at a later beat of its first
+  // unit. Each pulse drops the release's units, and the sources offer them
+  // again at once, so the model's beats still hold. The descriptor must be
+  // taken at the first edge at which the ports accept, and an ID read is
+  // raised in the clk cycle of that take.
+  int pulse_take_edge [STREAMS];                // clk edge after rst_n rises of each stream's first take
+
+  task automatic op_pulses();
+    int          seen;
+    int          edges;
+    int          ready_edge;
+    logic [31:0] value;
+
+    for (int pulse = 0; pulse < pulse_count; pulse++) begin
+      current_op = $sformatf("rst_n pulse of %0d cycles", pulse_width[pulse]);
+      seen = beats_checked;
+      while (beats_checked - seen < 2 + (4 * pulse) % 14) begin
+        @(negedge clk);
+        if (sink_unit >= released) begin
+          finish_fail("the last release left before its rst_n pulses");
+        end
+      end
+      restart_unit = release_start;
+      rst_n = 1'b0;
+      segment_clean = 1'b0;
+      repeat (pulse_width[pulse]) @(negedge clk);
+      rst_n = 1'b1;
+
+      // Edges are counted from rst_n rising. A ready seen before the reset
+      // has reached the ports is still the one from before it.
+      edges = 0;
+      ready_edge = 0;
+      pulse_take_edge = '{default: 0};
+      fork
+        begin
+          while (pulse_take_edge[DESC] * pulse_take_edge[RES] * pulse_take_edge[PRED] * pulse_take_edge[TPL] == 0
+                 && edges < RESET_ACCEPT + 100) begin
+            @(posedge clk);
+            edges++;
+            if (ready_edge == 0 && source_ready != '0 && edges + pulse_width[pulse] > RESET_TAIL) begin
+              ready_edge = edges;
+            end
+            for (int stream = 0; stream < STREAMS; stream++) begin
+              if (pulse_take_edge[stream] == 0 && source_valid[stream] && source_ready[stream]) begin
+                pulse_take_edge[stream] = edges;
+              end
+            end
+          end
+        end
+        begin
+          wait (pulse_take_edge[DESC] != 0 || edges >= RESET_ACCEPT + 100);
+          @(negedge clk);
+          reg_access(1'b0, ADDR_ID, 32'd0, 1'b1, value);
+        end
+      join
+      $display("rst_n pulse of %0d cycles at output beat %0d: first ready at edge %0d, first takes at %0d %0d %0d %0d",
+               pulse_width[pulse], beats_checked - seen, ready_edge,
+               pulse_take_edge[DESC], pulse_take_edge[RES], pulse_take_edge[PRED], pulse_take_edge[TPL]);
+      if (pulse_take_edge[DESC] != RESET_ACCEPT || ready_edge != RESET_ACCEPT) begin
+        report($sformatf("after a pulse of %0d cycles the first ready came at edge %0d and the descriptor was taken at %0d, not at %0d",
+                         pulse_width[pulse], ready_edge, pulse_take_edge[DESC], RESET_ACCEPT));
+      end
+      if (value != ID_VALUE) begin
+        report($sformatf("read of ID raised with the first take after a pulse: got %08h", value));
+      end
     end
   endtask
 
@@ -1098,6 +1240,8 @@ module ats_tb;
           if (int'(op[31:0]) > unit_count) begin
             finish_fail($sformatf("UNITS %0d beyond the %0d descriptors", op[31:0], unit_count));
           end
+          release_start = released;
+          release_reset = reset_state;
           released = int'(op[31:0]);
           segment_clean &= !segment_released;
           segment_released = 1'b1;
@@ -1168,6 +1312,11 @@ module ats_tb;
           finish_fail($sformatf("unknown operation %016h", op));
         end
       endcase
+      if (op[63:56] == OP_RESET || op[63:56] == OP_ACKRESET) begin
+        reset_state = 1'b1;
+      end else if (op[63:56] != OP_READ && op[63:56] != OP_READMASK && op[63:56] != OP_WAIT) begin
+        reset_state = 1'b0;
+      end
       pc++;
     end
   endtask
