@@ -44,7 +44,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # of its former net, fed from the same parent, so that it is clocked with
 # the registers at its pins. A fakeram clock pin loads as much as some 50
 # flops, which would slow a shared leaf. No leaf behind a clock gate is
-# taken.
+# taken, and a net that drives clock gates is no leaf: its buffers stand
+# near the root, and an SRAM hung there was clocked 260 ps early.
 proc tree_leaves {net} {
   set leaves {}
   set direct 0
@@ -53,6 +54,9 @@ proc tree_leaves {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
     if {[regexp {^BUF} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

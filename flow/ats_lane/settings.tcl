@@ -13,6 +13,7 @@ set pin_ver_layers   M5
 # PLACEMENT
 set place_density    0.68
 set place_padding    1
+set port_registers_at_pins 0      ;# held at their pins, 192 registers crowded the pin edge and global routing overflowed by 76 tracks
 set case_ports       {scan_en}     ;# held by case analysis in the functional mode
 
 # CLOCK TREE

@@ -15,6 +15,7 @@ set pair_gap         2.0            ;# between the backs of two above rows on on
 # PLACEMENT
 set place_density    0.66
 set place_padding    1
+set port_registers_at_pins 1      ;# hold each port register beside its pin while the rest is placed
 set case_ports       {scan_en}     ;# held by case analysis in the functional mode
 
 # CLOCK TREE
