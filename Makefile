@@ -227,8 +227,12 @@ $(LEVEL_LEFS): $(BUILD)/%.lef: $(BUILD)/$$(*F)/abstract.hash
 $(BUILD)/%_slow.lib $(BUILD)/%_typ.lib $(BUILD)/%_fast.lib: $(BUILD)/%.lef ;
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of
-# every level, under the level's name.
+# GDS, LEF, Liberty of each corner, netlist and parasitics of every level,
+# under the level's name, and the constraints of each mode written out
+# whole from the routed design, so that they need none of the project's
+# procs or the sign-off's helper.
+VIEW_MODES := func bist select shift
+
 define level_views
 $(BUILD)/views/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/final.v
 	@mkdir -p $$(@D)
@@ -236,12 +240,16 @@ $(BUILD)/views/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(B
 	@cp $(BUILD)/$(1)/$(1).lef $(foreach c,slow typ fast,$(BUILD)/$(1)/$(1)_$(c).lib) $$(@D)/
 	@cp $(BUILD)/$(1)/final.v $$(@D)/$(1).v
 	@cp $(BUILD)/$(1)/final.spef $$(@D)/$(1).spef
-	@cp $(BUILD)/$(1)/final.sdc $$(@D)/$(1).sdc
 	@echo "views: $$(@D)"
+
+$(BUILD)/views/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final.odb $(ABSTRACTS_$(1)) $(CONSTRAINTS) \
+                                flow/setup.tcl flow/$(1)/settings.tcl flow/view_constraints.tcl
+	@echo "view constraints: $(1) $$*"
+	@MODES=$$* VIEW_SDC=$$@ CLOCK_TREE_BUILT=1 $(call layout,$(1),view_constraints,$(BUILD)/$(1)/final.odb,_$$*)
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_views,$(l))))
 
-views: $(foreach l,$(LEVELS),$(BUILD)/views/$(l)/$(l).gds)
+views: $(foreach l,$(LEVELS),$(BUILD)/views/$(l)/$(l).gds $(foreach m,$(VIEW_MODES),$(BUILD)/views/$(l)/$(l).$(m).sdc))
 
 # SIGN-OFF
 # Every level built to GDS from what is committed, then the sign-off of each
@@ -253,8 +261,12 @@ signoff: gds-all views
 	  signoff run signoff/$$level.toml || exit 1; \
 	  python3 scripts/check_route.py $$level || exit 1; \
 	done
-	@python3 scripts/scan_shift.py --stage final
-	@python3 scripts/bist_faults.py
+	@python3 scripts/check_views.py
+	@python3 scripts/scan_shift.py --stage final --measured $(BUILD)/signoff/scan_measured.csv
+	@python3 scripts/scan_map.py --rst $(BUILD)/signoff/scan_map.rst --csv $(BUILD)/signoff/scan_map.csv
+	@python3 scripts/scan_map.py --check --csv $(BUILD)/signoff/scan_map.csv --measured $(BUILD)/signoff/scan_measured.csv
+	@python3 scripts/bist_faults.py --results $(BUILD)/signoff/bist_results.csv
+	@python3 scripts/bist_map.py --check --rst doc/bist_map.rst --results $(BUILD)/signoff/bist_results.csv
 	@bash scripts/fourstate.sh
 	@$(MAKE) --no-print-directory flat-timing
 
@@ -278,9 +290,23 @@ FLAT_CONSTRAINTS := constraints/ats_top
 FLAT_MODES       := func bist select shift
 FLAT_CORNERS     := slow fast
 FLAT_SESSIONS    := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
-FLAT_FIGURES     := setup_wns_%_ps setup_tns_%_ps setup_failing_% hold_wns_%_ps hold_tns_%_ps hold_failing_% \
-                    crossing_setup_wns_%_ps crossing_hold_wns_%_ps
-FLAT_NAMES       := $(foreach s,$(FLAT_SESSIONS),$(subst %,$(s),$(FLAT_FIGURES)))
+FLAT_COPIES      := u_lane0 u_lane1 u_lane2 u_lane3 u_template
+FLAT_LEVELS      := top $(FLAT_COPIES)
+FLAT_INSIDE      := $(FLAT_LEVELS)
+
+# Figures of every session, of every level (@) in it, of every partition
+# copy and of the paths inside each level.
+FLAT_FIGURES        := period_%_ps setup_wns_%_ps setup_tns_%_ps setup_failing_% hold_wns_%_ps hold_tns_%_ps \
+                       hold_failing_% crossing_setup_wns_%_ps crossing_hold_wns_%_ps
+FLAT_LEVEL_FIGURES  := clock_registers_@_% clock_min_@_%_ps clock_max_@_%_ps clock_mean_@_%_ps
+FLAT_COPY_FIGURES   := crossing_in_setup_@_%_ps crossing_in_hold_@_%_ps crossing_out_setup_@_%_ps \
+                       crossing_out_hold_@_%_ps
+FLAT_INSIDE_FIGURES := inside_setup_@_%_ps inside_hold_@_%_ps
+flat_each = $(foreach n,$(2),$(subst @,$(n),$(1)))
+FLAT_NAMES := $(foreach s,$(FLAT_SESSIONS),$(subst %,$(s),$(FLAT_FIGURES) \
+                $(call flat_each,$(FLAT_LEVEL_FIGURES),$(FLAT_LEVELS)) \
+                $(call flat_each,$(FLAT_COPY_FIGURES),$(FLAT_COPIES)) \
+                $(call flat_each,$(FLAT_INSIDE_FIGURES),$(FLAT_INSIDE))))
 
 .PHONY: flat-timing $(addprefix flat-,$(FLAT_SESSIONS))
 
@@ -296,10 +322,19 @@ flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
 	@mv $(BUILD)/flat/flat_timing.new $(BUILD)/flat/flat_timing.rpt
 	@cat $(BUILD)/flat/flat_timing.rpt
 
+# The hand-off excerpt and the partition budgets are generated from the
+# flat reports, the levels' own reports and the partitions' constraints.
+# FLAT_LAYOUTS names the commit at which the layouts were built.
+.PHONY: flat-summary
+flat-summary:
+	@[ -n "$(FLAT_LAYOUTS)" ] || { echo "flat-summary: FLAT_LAYOUTS must name the commit of the layouts"; exit 1; }
+	@python3 scripts/flat_summary.py --flat $(BUILD)/flat --levels $(BUILD) --modes $(FLAT_MODES) \
+	  --layouts $(FLAT_LAYOUTS) --excerpt runs/flat_timing.rst --budgets doc/budgets.rst
+
 $(addprefix flat-,$(FLAT_SESSIONS)): flat-%:
 	@echo "flat timing: $*"
 	@mkdir -p $(BUILD)/flat
-	@rm -f $(BUILD)/flat/$*.rpt $(BUILD)/flat/$*_paths.rpt
+	@rm -f $(BUILD)/flat/$*.rpt $(BUILD)/flat/$*_paths.rpt $(BUILD)/flat/$*_levels.rpt
 	@LEVEL=ats_top BUILD_DIR=$(BUILD)/flat FLOW_DIR=flow MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  SDC_FILE=$(FLAT_CONSTRAINTS).$(word 1,$(subst _, ,$*)).sdc MACROS='$(MACROS)' PARTITIONS='$(PARTITIONS_ats_top)' \
 	  $(call place_and_route,flow/flat_timing.tcl,$(BUILD)/flat/$*.log) || $(call failed,$(BUILD)/flat/$*.log)

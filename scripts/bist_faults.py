@@ -100,6 +100,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--faults', type=Path, default=ROOT / 'tests/bist/faults.txt')
     parser.add_argument('--work', type=Path, default=ROOT / 'build/verif/bist')
+    parser.add_argument('--results', type=Path, help='write what each run read on the register port to this CSV')
     parser.add_argument('--threads', type=int, default=int(os.environ.get('NUM_THREADS', 4)))
     arguments = parser.parse_args()
 
@@ -130,6 +131,18 @@ def main():
         print(f'{name:<10} {where:<62} {shown}  {"; ".join(found) if found else "pass"}')
 
     print(f'{len(runs) - failures} of {len(runs)} runs as expected')
+
+    if arguments.results:
+        rows = ['run,instance,status,fail_lo,fail_hi,first,cycles']
+        for (name, fault), result in zip(runs, results):
+            instance = '-' if fault is None else fault['instance']
+            if result is None:
+                rows.append(f'{name},{instance},-,-,-,-,-')
+                continue
+            rows.append(f'{name},{instance},{result["status"]:08x},{result["fail"] & 0xffffffff:08x},'
+                        f'{result["fail"] >> 32:08x},{result["first"]:08x},{result["cycles"]}')
+        arguments.results.parent.mkdir(parents=True, exist_ok=True)
+        arguments.results.write_text('\n'.join(rows) + '\n')
 
     macros = sorted(fault['macro'] for fault in faults)
     if macros != list(range(36)):

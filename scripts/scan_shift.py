@@ -210,6 +210,19 @@ def simulate(name, top, netlists, extra, chains, work, threads):
     return passed, [line for line in log.splitlines() if line.startswith('chain ')]
 
 
+def write_measured(path, runs):
+    """Each run's chains as the shift confirmed them: length, polarity and whether every bit came out as shifted in."""
+    rows = ['run,chain,flops,inverted,outcome']
+    for name, line in runs:
+        found = re.match(r'chain (\d+): (\d+) flops, (inverted|not inverted), (.*)$', line)
+        if found:
+            outcome = 'shifted' if found.group(4).endswith('as shifted in') else 'wrong'
+            inverted = 'yes' if found.group(3) == 'inverted' else 'no'
+            rows.append(f'{name},{found.group(1)},{found.group(2)},{inverted},{outcome}')
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text('\n'.join(rows) + '\n')
+
+
 def balance(lengths):
     return (max(lengths) - min(lengths)) / min(lengths) if min(lengths) else float('inf')
 
@@ -221,6 +234,7 @@ def main():
     parser.add_argument('--work', type=Path, default=ROOT / 'build/verif/scan')
     parser.add_argument('--threads', type=int, default=int(os.environ.get('NUM_THREADS', 4)))
     parser.add_argument('--no-sim', action='store_true', help='trace the chains only')
+    parser.add_argument('--measured', type=Path, help='write the chains that each shift run confirmed to this CSV')
     parser.add_argument('--fault-se', nargs=2, metavar=('LEVEL', 'CHAIN'),
                         help='tie low the scan enable of one flop of that chain, in the netlist copy')
     arguments = parser.parse_args()
@@ -307,6 +321,7 @@ def main():
     print('lanes: one netlist serves all four instances, so their segments are identical')
 
     # SHIFT SIMULATION
+    measured = []
     if not arguments.no_sim and not problems:
         stubs = work / 'stubs'
         stubs.mkdir(parents=True, exist_ok=True)
@@ -327,6 +342,7 @@ def main():
         print()
         for name, top, sources, extra, chains in runs:
             passed, lines = simulate(name, top, sources, extra, chains, work, arguments.threads)
+            measured += [(name, line) for line in lines]
             wrong = [line for line in lines if 'wrong' in line]
             print(f'shift {name:<13} {"pass" if passed else "FAIL"}: {len(lines) - len(wrong)} of {CHAINS} chains '
                   f'as shifted in (log in {work / name / "scan.log"})')
@@ -334,6 +350,9 @@ def main():
                 print(f'  {line}')
             if not passed:
                 problems.append(f'shift simulation of {name} failed')
+
+    if arguments.measured:
+        write_measured(arguments.measured, measured)
 
     print()
     for problem in problems:

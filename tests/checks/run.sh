@@ -80,11 +80,12 @@ flat_timing() {
   rm -rf "$build"
 }
 
+# Each small lane holds one flop, so no path lies inside it.
 flat_session() {
   local build=$1
   shift
   make -s -C ../.. BUILD="$build" NUM_THREADS=1 FLAT_CONSTRAINTS=tests/checks/flat_timing/small \
-    FLAT_MODES=shift FLAT_CORNERS=slow "$@" flat-timing || return 1
+    FLAT_MODES=shift FLAT_CORNERS=slow FLAT_INSIDE=top "$@" flat-timing || return 1
 }
 
 flat_timing good PASS true
@@ -93,6 +94,43 @@ flat_timing partial_spef "drivers without parasitics: 1 whole" \
   "sed -i '/^\*D_NET q_n/,/^\*END/d' ats_template/final.spef"
 flat_timing missing_figure "no figure: clock_skew_shift_slow_ps" true \
   FLAT_FIGURES="setup_wns_%_ps clock_skew_%_ps"
+flat_timing missing_inside "no figure: inside_setup_u_lane0_shift_slow_ps" true FLAT_INSIDE="top u_lane0"
+
+# FLAT SUMMARY
+# One small session at both corners gives the reports, beside the levels'
+# own reports, which are written here. Each case damages a copy of them.
+summary_reports=$(mktemp -d)
+cp -r flat_timing/ats_top flat_timing/ats_lane flat_timing/ats_template "$summary_reports"/
+flat_session "$summary_reports" FLAT_CORNERS="slow fast" > "$summary_reports/session.log" 2>&1
+for level in ats_lane ats_template; do
+  for corner in slow fast; do
+    printf 'clk_latency_%s_ps 0.1\nclk_spread_%s_ps 0.0\nclk_registers_%s 1\n' $corner $corner $corner \
+      > "$summary_reports/$level/final_$corner.rpt"
+  done
+done
+cat "$summary_reports"/ats_lane/final_slow.rpt "$summary_reports"/ats_lane/final_fast.rpt \
+  > "$summary_reports/ats_top/final.rpt"
+
+flat_summary() {
+  local case=$1
+  local wanted=$2
+  local damage=$3
+  local build
+  build=$(mktemp -d)
+  cp -r "$summary_reports"/. "$build"/
+  (cd "$build" && eval "$damage")
+  expect "flat_summary/$case" "$wanted" python3 $scripts/flat_summary.py --flat "$build/flat" --modes shift \
+    --layouts test --excerpt "$build/excerpt.rst" --budgets "$build/budgets.rst"
+  rm -rf "$build"
+}
+
+flat_summary good PASS true
+flat_summary missing_section "shift_fast_levels.rpt: no PINS section" "sed -i '/^PINS/,\$d' flat/shift_fast_levels.rpt"
+flat_summary empty_section "shift_slow_levels.rpt: the CROSSINGS section is empty" \
+  "sed -i '/^CROSSINGS/,/^\$/{/^CROSSINGS/!{/^side/!d}}' flat/shift_slow_levels.rpt"
+flat_summary missing_figure "shift_slow.rpt: no figure hold_wns" "sed -i '/^hold_wns/d' flat/shift_slow.rpt"
+flat_summary missing_alone "ats_template/final_fast.rpt: no such report" "rm ats_template/final_fast.rpt"
+rm -rf "$summary_reports"
 
 # ROUTE REPORTS
 # Each case judges a copy of a small set of stage reports, damaged by the
@@ -125,6 +163,65 @@ route overflow "FAIL  route_ats_lane_overflow: 2 tracks" \
   "printf 'violation type: Vertical congestion\n\tcomment: capacity:19 usage:21 congestion:2\n' > congestion_repair.rpt"
 route violations "FAIL  route_ats_lane_router_violations: 3" "sed -i 's/^router_violations .*/router_violations 3/' detail_route.rpt"
 route unrouted "FAIL  route_ats_lane_unrouted_nets: 5" "sed -i 's/^unrouted_nets .*/unrouted_nets 5/' final.rpt"
+
+# HAND-OFF VIEWS
+# Each case times a copy of a small level's views against a small sign-off
+# report, damaged by the given command in the copy's folder.
+views() {
+  local case=$1
+  local wanted=$2
+  local damage=$3
+  local build
+  build=$(mktemp -d)
+  cp -r views/views views/signoff "$build"/
+  (cd "$build" && eval "$damage")
+  expect "views/$case" "$wanted" python3 $scripts/check_views.py --levels ats_lane --jobs 1 \
+    --views "$build/views" --signoff "$build/signoff" --out "$build/out"
+  rm -rf "$build"
+}
+
+views good PASS true
+views wrong_setup "FAIL  views_ats_lane_func_setup: 544.8 ps here, 600.0 ps at sign-off" \
+  "sed -i 's/\"setup_slack_func_SS_ns\": 0.544848/\"setup_slack_func_SS_ns\": 0.600000/' signoff/ats_lane/report.json"
+views wrong_hold "FAIL  views_ats_lane_shift_hold: 2.6 ps here, -20.0 ps at sign-off" \
+  "sed -i 's/\"hold_slack_shift_FF_ns\": 0.002647/\"hold_slack_shift_FF_ns\": -0.020000/' signoff/ats_lane/report.json"
+views missing_figure "FAIL  views_ats_lane_bist_hold: no hold_slack_bist_FF_ns" \
+  "sed -i '/hold_slack_bist_FF_ns/d' signoff/ats_lane/report.json"
+views partial_run "verdict PARTIAL, not of a whole run" \
+  "sed -i 's/\"verdict\": \"PASS\"/\"verdict\": \"PARTIAL\"/' signoff/ats_lane/report.json"
+views other_layout "judged another layout" "printf 'other layout\\n' > views/ats_lane/ats_lane.gds"
+views missing_spef "missing ats_lane.spef" "rm views/ats_lane/ats_lane.spef"
+views sourced "ats_lane.select.sdc line 1: 'source'" \
+  "sed -i '1i source constraints/registers.tcl' views/ats_lane/ats_lane.select.sdc"
+views variable "ats_lane.func.sdc line 3: a variable" \
+  'sed -i "3s/300.0000/\$budget/" views/ats_lane/ats_lane.func.sdc'
+views unmatched "constraint names that match nothing: 1" \
+  "echo 'set_false_path -from [get_ports {scan_in}]' >> views/ats_lane/ats_lane.shift.sdc"
+
+# SCAN AND BIST MAPS
+# A case folder that lacks the map takes the good case's.
+scan_map() {
+  local case=$1
+  local wanted=$2
+  local map=scan_map/$case/scan_map.csv
+  [ -f "$map" ] || map=scan_map/good/scan_map.csv
+  expect "scan_map/$case" "$wanted" python3 $scripts/scan_map.py --check --csv "$map" --measured "scan_map/$case/measured.csv"
+}
+
+bist_map() {
+  local case=$1
+  local wanted=$2
+  local map=bist_map/$case/bist_map.rst
+  [ -f "$map" ] || map=bist_map/good/bist_map.rst
+  expect "bist_map/$case" "$wanted" python3 $scripts/bist_map.py --check --rst "$map" --results "bist_map/$case/results.csv"
+}
+
+scan_map good PASS
+scan_map length "chain 5 u_lane2: the map gives 258 flops, the shift simulation 257"
+scan_map unshifted "chain 9: the shift simulation did not confirm it"
+bist_map good PASS
+bist_map swapped "u_lane0.g_ram\[1\].u_ram.u_ram: the map gives BIST_FAIL_LO 0x00004000, the fault run read 0x00002000"
+bist_map unfinished "macro_20: the fault run did not finish"
 
 if [ $failed -eq 0 ]; then
   echo "every case as expected"

@@ -1,0 +1,8 @@
+create_clock -name clk -period 1000.0000 [get_ports {clk}]
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 300.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {d}]
+set_input_delay 10.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {d}]
+set_output_delay 300.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {q}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {q}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} [get_ports {d}]
+set_load -pin_load 10.0000 [get_ports {q}]

@@ -1,0 +1,8 @@
+module ats_lane (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire q_n;
+  DFFHQNx1_ASAP7_75t_R r (.CLK(clk), .D(d), .QN(q_n));
+  INVx1_ASAP7_75t_R i (.A(q_n), .Y(q));
+endmodule

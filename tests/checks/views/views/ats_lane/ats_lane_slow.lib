@@ -1,0 +1,1 @@
+small timing view
