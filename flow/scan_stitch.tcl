@@ -96,14 +96,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
   }
 
-  # At the top the segment sits between scan_in and the first lane, whose
-  # inputs the netlist joins straight to the ports.
-  set head [port_net $block "scan_in\[$chain\]"]
-  set tail_pins {}
-  if {[info exists scan_next_partition]} {
-    set tail_pin [[$block findInst $scan_next_partition] findITerm "scan_in\[$chain\]"]
-    $tail_pin disconnect
-    lappend tail_pins $tail_pin
+  # At the top the segment comes last: it starts at the scan output of the
+  # last partition in the chain, which the netlist joins straight to
+  # scan_out, so only scan_out is rewired and every partition scan input
+  # stays as in the RTL.
+  if {[info exists scan_previous_partition]} {
+    set head [[[$block findInst $scan_previous_partition] findITerm "scan_out\[$chain\]"] getNet]
+  } else {
+    set head [port_net $block "scan_in\[$chain\]"]
   }
 
   set net $head
@@ -121,10 +121,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # The partitions' RTL ends each segment in a lockup latch whose input is
   # tied low; where there is none, one is added on the last flop's clock.
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-  set lockup "NULL"
-  if {![llength $tail_pins]} {
-    set lockup [scan_out_lockup $out_bterm]
-  }
+  set lockup [scan_out_lockup $out_bterm]
   if {$lockup eq "NULL"} {
     set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
     [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
@@ -133,18 +130,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $lockup setPlacementStatus PLACED
     set out_net [odb::dbNet_create $block "scan_segment_${chain}_out"]
     [$lockup findITerm Q] connect $out_net
-    if {[llength $tail_pins]} {
-      foreach pin $tail_pins {
-        $pin connect $out_net
-      }
-    } else {
-      set old_net [$out_bterm getNet]
-      if {$old_net ne "NULL"} {
-        $out_bterm disconnect
-        remove_dead_driver $old_net
-      }
-      $out_bterm connect $out_net
+    set old_net [$out_bterm getNet]
+    if {$old_net ne "NULL"} {
+      $out_bterm disconnect
+      remove_dead_driver $old_net
     }
+    $out_bterm connect $out_net
   }
   set old_net [[$lockup findITerm D] getNet]
   [$lockup findITerm D] disconnect

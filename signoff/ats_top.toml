@@ -70,7 +70,7 @@ reason = "no writable register is wider than 16 bits, so the upper half of the 3
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "one lockup latch ends each of the top's 32 scan segments, ahead of lane 0's, so the links between levels tolerate their clock skew"
+reason = "one lockup latch ends each of the top's 32 scan segments, ahead of scan_out, so the tester's capture of scan_out tolerates the top's clock skew"
 
 # CROSSINGS
 # The register port's handshake crosses between reg_clk and clk through
@@ -103,9 +103,9 @@ reason = "asynchronous reg_rst_n enters the reg_clk domain's reset synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement; the RTL ties the scan outputs low"
+reason = "the top's scan flops are swapped after the floorplan and stitched after global placement, between lane 1's scan outputs and scan_out; the RTL joins lane 1's scan outputs straight to scan_out, and every partition scan input as in the netlist"
 
 # CLOCK OF THE SELECT MODE, AS IN FUNC
 [[timing.clock]]

@@ -3,7 +3,6 @@
 # rail under it: at the pad's centre line and 6 um to either side. Pads
 # that would touch the keep-out are left out. The points are written for
 # the sign-off's power sources.
-set pad_pitch 50.0
 set pad_half  8.0
 set die [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
@@ -24,7 +23,7 @@ foreach net {VDD VSS} first_y {25.0 50.0} {
     }
   }
   set points {}
-  for {set x 25.0} {$x + $pad_half <= $die_width} {set x [expr {$x + $pad_pitch}]} {
+  for {set x $pad_origin_x} {$x + $pad_half <= $die_width} {set x [expr {$x + $pad_pitch}]} {
     for {set y $first_y} {$y + $pad_half <= $die_height} {set y [expr {$y + $pad_pitch}]} {
       if {$x + $pad_half > $keep_out_x && $y + $pad_half > $keep_out_y} {
         continue

@@ -9,14 +9,16 @@ set macro_row_halo_y 0.54
 set power_pin_layers {M9}
 set pin_hor_layers   {M4 M6}
 set pin_ver_layers   {M5 M7}
+set pad_pitch        50.0           ;# um, bump pads of each rail in x and y
 set partition_halo   0.5            ;# um around a partition clear of the top's straps below M7
 
 # SCAN
-set scan_next_partition u_lane0     ;# the top's segments feed lane 0's
+set scan_previous_partition u_lane1 ;# the top's segments follow lane 1's, the last partition in every chain
 
 # PLACEMENT
 set place_density    0.35
 set place_padding    1
+set port_registers_at_pins 0      ;# the top's ports meet register files and partitions
 set case_ports       {scan_en test_mode} ;# held by case analysis in the functional mode
 
 # CLOCK TREE
