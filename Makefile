@@ -173,7 +173,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
 	@cat $(BUILD)/$*/eco.rpt
 
 ROUTED_ats_lane     := route
-ROUTED_ats_template := route
+ROUTED_ats_template := eco
 ROUTED_ats_top      := eco
 
 # The routed design with its extracted wires, netlist and constraints.

@@ -127,6 +127,37 @@ foreach entry $sram_clocks {
   incr count
 }
 
+# BUFFERS BESIDE MACROS
+# A row that ends at a macro's edge is fed by the M5 straps on one side
+# only, and a BUFx24 of the tree at such an end dropped 1.01% of VDD in
+# the template partition. Tree buffers that stand within the clearance of a
+# macro take the next smaller size.
+if {[info exists clock_macro_clearance] && $clock_macro_clearance > 0} {
+  set clearance [expr {round($clock_macro_clearance * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "BUFx24_ASAP7_75t_R" || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro $boxes {
+      if {[$box xMax] > [$macro xMin] - $clearance && [$box xMin] < [$macro xMax] + $clearance &&
+          [$box yMax] > [$macro yMin] - $clearance && [$box yMin] < [$macro yMax] + $clearance} {
+        replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_R
+        incr resized
+        break
+      }
+    }
+  }
+  puts "clock tree: $resized buffers beside macros made BUFx16f"
+}
+
 global_connect
 detailed_placement
 

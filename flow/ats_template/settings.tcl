@@ -30,6 +30,7 @@ set clock_max_slew         60           ;# ps
 set clock_max_skew         30           ;# ps, so that port registers stay near the mean arrival
 set sram_clock_buffer      BUFx12f_ASAP7_75t_R ;# one for each SRAM clock pin, beside a leaf of the tree
 set clock_delay_buffer     BUFx4_ASAP7_75t_R
+set clock_macro_clearance  3.0           ;# um around a macro where no tree buffer is a BUFx24
 set clock_latency_of       ""           ;# level whose mean latency at SS the root delay matches
 
 # REPAIR
