@@ -19,3 +19,10 @@ source [file join [file dirname [info script]] ats_top.common.tcl]
 # their timing views time scan_in only in the shift mode.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
+
+# The top's own segment follows lane 1's in every chain, so lane 1's scan
+# outputs reach the SI pins of the top's first scan flops, which the
+# flops' unconditional SI checks time at the full rate. With scan_en held
+# low no SI pin reaches a register, as the equivalence of the routed
+# netlist to the RTL, with scan_en at 0, shows.
+set_false_path -from [get_pins {u_lane1/scan_out[*]}]
