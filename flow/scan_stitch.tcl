@@ -99,9 +99,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # At the top the segment comes last: it starts at the scan output of the
   # last partition in the chain, which the netlist joins straight to
   # scan_out, so only scan_out is rewired and every partition scan input
-  # stays as in the RTL.
+  # stays as in the RTL. The link takes a name of its own, so that the new
+  # net at scan_out is named after the port and the netlist needs no assign.
   if {[info exists scan_previous_partition]} {
     set head [[[$block findInst $scan_previous_partition] findITerm "scan_out\[$chain\]"] getNet]
+    $head rename "scan_link_${scan_previous_partition}_$chain"
   } else {
     set head [port_net $block "scan_in\[$chain\]"]
   }
@@ -128,7 +130,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [$last getLocation] x y
     $lockup setLocation $x $y
     $lockup setPlacementStatus PLACED
-    set out_net [odb::dbNet_create $block "scan_segment_${chain}_out"]
+    set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
     [$lockup findITerm Q] connect $out_net
     set old_net [$out_bterm getNet]
     if {$old_net ne "NULL"} {
