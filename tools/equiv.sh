@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # $1 level, $2 netlist (build/LEVEL/synth.v by default), $3 name of the run
 # (the level by default). Proves the netlist equal to the RTL of design.json,
-# with the scan outputs taken off both.
+# with the scan outputs taken off both. EQUIV_ROOT moves the run folders out
+# of build/verif.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 level=$1
@@ -12,7 +13,7 @@ lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 # RUN FOLDER
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one below.
-run=$(readlink -f build)/verif/equiv/${3:-$level}
+run=$(readlink -f "${EQUIV_ROOT:-build/verif/equiv}")/${3:-$level}
 rm -rf "$run"
 mkdir -p "$run/in"
 
