@@ -62,7 +62,12 @@ done
 signoff_step mutants_ats_top run signoff/ats_top.toml --only mutants -j "$THREADS" --out build/signoff/ats_top_mutants
 
 # OWN SIMULATIONS
-step bist_faults 1200 python3 scripts/bist_faults.py
+# The BIST map is generated from the RTL and must match the committed one
+# and what the fault runs read on the register port.
+step bist_faults 1200 python3 scripts/bist_faults.py --results build/ci/bist_results.csv
+step bist_map 300 bash -c "python3 scripts/bist_map.py --rst build/ci/bist_map.rst && \
+  cmp build/ci/bist_map.rst doc/bist_map.rst && \
+  python3 scripts/bist_map.py --check --rst doc/bist_map.rst --results build/ci/bist_results.csv"
 step fourstate 600 bash scripts/fourstate.sh
 
 # FLOW AT FULL SIZE
@@ -80,20 +85,28 @@ for level in ats_lane ats_template ats_top; do
   step "route_$level" 600 python3 scripts/check_route.py "$level"
 done
 
-step scan_shift 1800 python3 scripts/scan_shift.py --stage final
+# Scan shift through all 32 chains and the BIST fault runs on the routed
+# netlists; the scan map of this layout must agree with the shift.
+step scan_shift 1800 python3 scripts/scan_shift.py --stage final --measured build/ci/scan_measured.csv
+step scan_map 300 bash -c "python3 scripts/scan_map.py --rst build/ci/scan_map.rst --csv build/ci/scan_map.csv && \
+  python3 scripts/scan_map.py --check --csv build/ci/scan_map.csv --measured build/ci/scan_measured.csv"
+step bist_faults_final 1800 python3 scripts/bist_faults.py --netlist final --results build/ci/bist_results_final.csv
 
 # The top's sign-off feeds its grid at the bump points that its floorplan
 # writes; the committed copy must be the one that this layout wrote.
 step bump_points 60 bash -c "tail -n +3 signoff/ats_top_bumps.toml | cmp - build/ats_top/power_sources.toml"
 
-# EQUIVALENCE TO THE RTL
-# The routed lane's proof ended undecided after 14 and 29 minutes, and the
-# routed top's partitions' scan inputs are driven by its stitching, which
-# the RTL lacks, so CI proves every synthesized netlist and the routed
-# template partition; sign-off's equiv check compares each layout with its
-# synthesized netlist.
+# EQUIVALENCE
+# Every synthesized netlist is proved equal to the RTL, and every routed
+# netlist to its synthesized one, register by register. The routed
+# template partition's direct proof against the RTL decides as well; the
+# routed lane's ended undecided in each of three tries (13 to 22 minutes),
+# so it is not run here.
 for level in ats_lane ats_template ats_top; do
   step "equiv_$level" 3600 bash tools/equiv.sh "$level"
+done
+for level in ats_lane ats_template ats_top; do
+  step "equiv_${level}_routed" 900 bash tools/equiv_routed.sh "$level" "" "" 600
 done
 step equiv_ats_template_final 3600 bash tools/equiv.sh ats_template build/ats_template/final.v ats_template_final
 
