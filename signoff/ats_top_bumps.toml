@@ -1,5 +1,5 @@
 # Bump feed points of the top, written by flow/ats_top/bumps.tcl at the floorplan
 # (build/ats_top/power_sources.toml) and copied here unchanged.
 [power]
-sources.VDD = [["M9", 31.050, 19.000], ["M9", 31.050, 25.000], ["M9", 31.050, 31.000], ["M9", 24.800, 19.000], ["M9", 24.800, 25.000], ["M9", 24.800, 31.000], ["M9", 18.550, 19.000], ["M9", 18.550, 25.000], ["M9", 18.550, 31.000], ["M9", 31.050, 69.000], ["M9", 31.050, 75.000], ["M9", 31.050, 81.000], ["M9", 24.800, 69.000], ["M9", 24.800, 75.000], ["M9", 24.800, 81.000], ["M9", 18.550, 69.000], ["M9", 18.550, 75.000], ["M9", 18.550, 81.000], ["M9", 31.050, 119.000], ["M9", 31.050, 125.000], ["M9", 31.050, 131.000], ["M9", 24.800, 119.000], ["M9", 24.800, 125.000], ["M9", 24.800, 131.000], ["M9", 18.550, 119.000], ["M9", 18.550, 125.000], ["M9", 18.550, 131.000], ["M9", 31.050, 169.000], ["M9", 31.050, 175.000], ["M9", 31.050, 181.000], ["M9", 24.800, 169.000], ["M9", 24.800, 175.000], ["M9", 24.800, 181.000], ["M9", 18.550, 169.000], ["M9", 18.550, 175.000], ["M9", 18.550, 181.000], ["M9", 31.050, 219.000], ["M9", 31.050, 225.000], ["M9", 31.050, 231.000], ["M9", 24.800, 219.000], ["M9", 24.800, 225.000], ["M9", 24.800, 231.000], ["M9", 18.550, 219.000], ["M9", 18.550, 225.000], ["M9", 18.550, 231.000], ["M9", 81.050, 19.000], ["M9", 81.050, 25.000], ["M9", 81.050, 31.000], ["M9", 74.800, 19.000], ["M9", 74.800, 25.000], ["M9", 74.800, 31.000], ["M9", 68.550, 19.000], ["M9", 68.550, 25.000], ["M9", 68.550, 31.000], ["M9", 81.050, 69.000], ["M9", 81.050, 75.000], ["M9", 81.050, 81.000], ["M9", 74.800, 69.000], ["M9", 74.800, 75.000], ["M9", 74.800, 81.000], ["M9", 68.550, 69.000], ["M9", 68.550, 75.000], ["M9", 68.550, 81.000], ["M9", 81.050, 119.000], ["M9", 81.050, 125.000], ["M9", 81.050, 131.000], ["M9", 74.800, 119.000], ["M9", 74.800, 125.000], ["M9", 74.800, 131.000], ["M9", 68.550, 119.000], ["M9", 68.550, 125.000], ["M9", 68.550, 131.000], ["M9", 81.050, 169.000], ["M9", 81.050, 175.000], ["M9", 81.050, 181.000], ["M9", 74.800, 169.000], ["M9", 74.800, 175.000], ["M9", 74.800, 181.000], ["M9", 68.550, 169.000], ["M9", 68.550, 175.000], ["M9", 68.550, 181.000], ["M9", 81.050, 219.000], ["M9", 81.050, 225.000], ["M9", 81.050, 231.000], ["M9", 74.800, 219.000], ["M9", 74.800, 225.000], ["M9", 74.800, 231.000], ["M9", 68.550, 219.000], ["M9", 68.550, 225.000], ["M9", 68.550, 231.000], ["M9", 131.050, 19.000], ["M9", 131.050, 25.000], ["M9", 131.050, 31.000], ["M9", 124.800, 19.000], ["M9", 124.800, 25.000], ["M9", 124.800, 31.000], ["M9", 118.550, 19.000], ["M9", 118.550, 25.000], ["M9", 118.550, 31.000], ["M9", 131.050, 69.000], ["M9", 131.050, 75.000], ["M9", 131.050, 81.000], ["M9", 124.800, 69.000], ["M9", 124.800, 75.000], ["M9", 124.800, 81.000], ["M9", 118.550, 69.000], ["M9", 118.550, 75.000], ["M9", 118.550, 81.000], ["M9", 131.050, 119.000], ["M9", 131.050, 125.000], ["M9", 131.050, 131.000], ["M9", 124.800, 119.000], ["M9", 124.800, 125.000], ["M9", 124.800, 131.000], ["M9", 118.550, 119.000], ["M9", 118.550, 125.000], ["M9", 118.550, 131.000], ["M9", 131.050, 169.000], ["M9", 131.050, 175.000], ["M9", 131.050, 181.000], ["M9", 124.800, 169.000], ["M9", 124.800, 175.000], ["M9", 124.800, 181.000], ["M9", 118.550, 169.000], ["M9", 118.550, 175.000], ["M9", 118.550, 181.000], ["M9", 131.050, 219.000], ["M9", 131.050, 225.000], ["M9", 131.050, 231.000], ["M9", 124.800, 219.000], ["M9", 124.800, 225.000], ["M9", 124.800, 231.000], ["M9", 118.550, 219.000], ["M9", 118.550, 225.000], ["M9", 118.550, 231.000], ["M9", 181.050, 19.000], ["M9", 181.050, 25.000], ["M9", 181.050, 31.000], ["M9", 174.800, 19.000], ["M9", 174.800, 25.000], ["M9", 174.800, 31.000], ["M9", 168.550, 19.000], ["M9", 168.550, 25.000], ["M9", 168.550, 31.000], ["M9", 181.050, 69.000], ["M9", 181.050, 75.000], ["M9", 181.050, 81.000], ["M9", 174.800, 69.000], ["M9", 174.800, 75.000], ["M9", 174.800, 81.000], ["M9", 168.550, 69.000], ["M9", 168.550, 75.000], ["M9", 168.550, 81.000], ["M9", 181.050, 119.000], ["M9", 181.050, 125.000], ["M9", 181.050, 131.000], ["M9", 174.800, 119.000], ["M9", 174.800, 125.000], ["M9", 174.800, 131.000], ["M9", 168.550, 119.000], ["M9", 168.550, 125.000], ["M9", 168.550, 131.000], ["M9", 181.050, 169.000], ["M9", 181.050, 175.000], ["M9", 181.050, 181.000], ["M9", 174.800, 169.000], ["M9", 174.800, 175.000], ["M9", 174.800, 181.000], ["M9", 168.550, 169.000], ["M9", 168.550, 175.000], ["M9", 168.550, 181.000], ["M9", 181.050, 219.000], ["M9", 181.050, 225.000], ["M9", 181.050, 231.000], ["M9", 174.800, 219.000], ["M9", 174.800, 225.000], ["M9", 174.800, 231.000], ["M9", 168.550, 219.000], ["M9", 168.550, 225.000], ["M9", 168.550, 231.000], ["M9", 231.050, 19.000], ["M9", 231.050, 25.000], ["M9", 231.050, 31.000], ["M9", 224.800, 19.000], ["M9", 224.800, 25.000], ["M9", 224.800, 31.000], ["M9", 218.550, 19.000], ["M9", 218.550, 25.000], ["M9", 218.550, 31.000], ["M9", 231.050, 69.000], ["M9", 231.050, 75.000], ["M9", 231.050, 81.000], ["M9", 224.800, 69.000], ["M9", 224.800, 75.000], ["M9", 224.800, 81.000], ["M9", 218.550, 69.000], ["M9", 218.550, 75.000], ["M9", 218.550, 81.000], ["M9", 231.050, 119.000], ["M9", 231.050, 125.000], ["M9", 231.050, 131.000], ["M9", 224.800, 119.000], ["M9", 224.800, 125.000], ["M9", 224.800, 131.000], ["M9", 218.550, 119.000], ["M9", 218.550, 125.000], ["M9", 218.550, 131.000], ["M9", 231.050, 169.000], ["M9", 231.050, 175.000], ["M9", 231.050, 181.000], ["M9", 224.800, 169.000], ["M9", 224.800, 175.000], ["M9", 224.800, 181.000], ["M9", 218.550, 169.000], ["M9", 218.550, 175.000], ["M9", 218.550, 181.000], ["M9", 231.050, 219.000], ["M9", 231.050, 225.000], ["M9", 231.050, 231.000], ["M9", 224.800, 219.000], ["M9", 224.800, 225.000], ["M9", 224.800, 231.000], ["M9", 218.550, 219.000], ["M9", 218.550, 225.000], ["M9", 218.550, 231.000], ["M9", 281.050, 19.000], ["M9", 281.050, 25.000], ["M9", 281.050, 31.000], ["M9", 274.800, 19.000], ["M9", 274.800, 25.000], ["M9", 274.800, 31.000], ["M9", 268.550, 19.000], ["M9", 268.550, 25.000], ["M9", 268.550, 31.000], ["M9", 281.050, 69.000], ["M9", 281.050, 75.000], ["M9", 281.050, 81.000], ["M9", 274.800, 69.000], ["M9", 274.800, 75.000], ["M9", 274.800, 81.000], ["M9", 268.550, 69.000], ["M9", 268.550, 75.000], ["M9", 268.550, 81.000], ["M9", 281.050, 119.000], ["M9", 281.050, 125.000], ["M9", 281.050, 131.000], ["M9", 274.800, 119.000], ["M9", 274.800, 125.000], ["M9", 274.800, 131.000], ["M9", 268.550, 119.000], ["M9", 268.550, 125.000], ["M9", 268.550, 131.000], ["M9", 281.050, 169.000], ["M9", 281.050, 175.000], ["M9", 281.050, 181.000], ["M9", 274.800, 169.000], ["M9", 274.800, 175.000], ["M9", 274.800, 181.000], ["M9", 268.550, 169.000], ["M9", 268.550, 175.000], ["M9", 268.550, 181.000], ["M9", 281.050, 219.000], ["M9", 281.050, 225.000], ["M9", 281.050, 231.000], ["M9", 274.800, 219.000], ["M9", 274.800, 225.000], ["M9", 274.800, 231.000], ["M9", 268.550, 219.000], ["M9", 268.550, 225.000], ["M9", 268.550, 231.000], ["M9", 331.050, 19.000], ["M9", 331.050, 25.000], ["M9", 331.050, 31.000], ["M9", 324.800, 19.000], ["M9", 324.800, 25.000], ["M9", 324.800, 31.000], ["M9", 318.550, 19.000], ["M9", 318.550, 25.000], ["M9", 318.550, 31.000], ["M9", 331.050, 69.000], ["M9", 331.050, 75.000], ["M9", 331.050, 81.000], ["M9", 324.800, 69.000], ["M9", 324.800, 75.000], ["M9", 324.800, 81.000], ["M9", 318.550, 69.000], ["M9", 318.550, 75.000], ["M9", 318.550, 81.000], ["M9", 331.050, 119.000], ["M9", 331.050, 125.000], ["M9", 331.050, 131.000], ["M9", 324.800, 119.000], ["M9", 324.800, 125.000], ["M9", 324.800, 131.000], ["M9", 318.550, 119.000], ["M9", 318.550, 125.000], ["M9", 318.550, 131.000], ["M9", 331.050, 169.000], ["M9", 331.050, 175.000], ["M9", 331.050, 181.000], ["M9", 324.800, 169.000], ["M9", 324.800, 175.000], ["M9", 324.800, 181.000], ["M9", 318.550, 169.000], ["M9", 318.550, 175.000], ["M9", 318.550, 181.000], ["M9", 331.050, 219.000], ["M9", 331.050, 225.000], ["M9", 331.050, 231.000], ["M9", 324.800, 219.000], ["M9", 324.800, 225.000], ["M9", 324.800, 231.000], ["M9", 318.550, 219.000], ["M9", 318.550, 225.000], ["M9", 318.550, 231.000], ["M9", 381.050, 19.000], ["M9", 381.050, 25.000], ["M9", 381.050, 31.000], ["M9", 374.800, 19.000], ["M9", 374.800, 25.000], ["M9", 374.800, 31.000], ["M9", 368.550, 19.000], ["M9", 368.550, 25.000], ["M9", 368.550, 31.000], ["M9", 381.050, 69.000], ["M9", 381.050, 75.000], ["M9", 381.050, 81.000], ["M9", 374.800, 69.000], ["M9", 374.800, 75.000], ["M9", 374.800, 81.000], ["M9", 368.550, 69.000], ["M9", 368.550, 75.000], ["M9", 368.550, 81.000], ["M9", 381.050, 119.000], ["M9", 381.050, 125.000], ["M9", 381.050, 131.000], ["M9", 374.800, 119.000], ["M9", 374.800, 125.000], ["M9", 374.800, 131.000], ["M9", 368.550, 119.000], ["M9", 368.550, 125.000], ["M9", 368.550, 131.000], ["M9", 381.050, 169.000], ["M9", 381.050, 175.000], ["M9", 381.050, 181.000], ["M9", 374.800, 169.000], ["M9", 374.800, 175.000], ["M9", 374.800, 181.000], ["M9", 368.550, 169.000], ["M9", 368.550, 175.000], ["M9", 368.550, 181.000], ["M9", 381.050, 219.000], ["M9", 381.050, 225.000], ["M9", 381.050, 231.000], ["M9", 374.800, 219.000], ["M9", 374.800, 225.000], ["M9", 374.800, 231.000], ["M9", 368.550, 219.000], ["M9", 368.550, 225.000], ["M9", 368.550, 231.000], ["M9", 431.050, 19.000], ["M9", 431.050, 25.000], ["M9", 431.050, 31.000], ["M9", 424.800, 19.000], ["M9", 424.800, 25.000], ["M9", 424.800, 31.000], ["M9", 418.550, 19.000], ["M9", 418.550, 25.000], ["M9", 418.550, 31.000], ["M9", 431.050, 69.000], ["M9", 431.050, 75.000], ["M9", 431.050, 81.000], ["M9", 424.800, 69.000], ["M9", 424.800, 75.000], ["M9", 424.800, 81.000], ["M9", 418.550, 69.000], ["M9", 418.550, 75.000], ["M9", 418.550, 81.000], ["M9", 431.050, 119.000], ["M9", 431.050, 125.000], ["M9", 431.050, 131.000], ["M9", 424.800, 119.000], ["M9", 424.800, 125.000], ["M9", 424.800, 131.000], ["M9", 418.550, 119.000], ["M9", 418.550, 125.000], ["M9", 418.550, 131.000], ["M9", 431.050, 169.000], ["M9", 431.050, 175.000], ["M9", 431.050, 181.000], ["M9", 424.800, 169.000], ["M9", 424.800, 175.000], ["M9", 424.800, 181.000], ["M9", 418.550, 169.000], ["M9", 418.550, 175.000], ["M9", 418.550, 181.000], ["M9", 431.050, 219.000], ["M9", 431.050, 225.000], ["M9", 431.050, 231.000], ["M9", 424.800, 219.000], ["M9", 424.800, 225.000], ["M9", 424.800, 231.000], ["M9", 418.550, 219.000], ["M9", 418.550, 225.000], ["M9", 418.550, 231.000], ["M9", 481.050, 19.000], ["M9", 481.050, 25.000], ["M9", 481.050, 31.000], ["M9", 474.800, 19.000], ["M9", 474.800, 25.000], ["M9", 474.800, 31.000], ["M9", 468.550, 19.000], ["M9", 468.550, 25.000], ["M9", 468.550, 31.000], ["M9", 481.050, 69.000], ["M9", 481.050, 75.000], ["M9", 481.050, 81.000], ["M9", 474.800, 69.000], ["M9", 474.800, 75.000], ["M9", 474.800, 81.000], ["M9", 468.550, 69.000], ["M9", 468.550, 75.000], ["M9", 468.550, 81.000], ["M9", 481.050, 119.000], ["M9", 481.050, 125.000], ["M9", 481.050, 131.000], ["M9", 474.800, 119.000], ["M9", 474.800, 125.000], ["M9", 474.800, 131.000], ["M9", 468.550, 119.000], ["M9", 468.550, 125.000], ["M9", 468.550, 131.000], ["M9", 481.050, 169.000], ["M9", 481.050, 175.000], ["M9", 481.050, 181.000], ["M9", 474.800, 169.000], ["M9", 474.800, 175.000], ["M9", 474.800, 181.000], ["M9", 468.550, 169.000], ["M9", 468.550, 175.000], ["M9", 468.550, 181.000], ["M9", 481.050, 219.000], ["M9", 481.050, 225.000], ["M9", 481.050, 231.000], ["M9", 474.800, 219.000], ["M9", 474.800, 225.000], ["M9", 474.800, 231.000], ["M9", 468.550, 219.000], ["M9", 468.550, 225.000], ["M9", 468.550, 231.000], ["M9", 531.050, 19.000], ["M9", 531.050, 25.000], ["M9", 531.050, 31.000], ["M9", 524.800, 19.000], ["M9", 524.800, 25.000], ["M9", 524.800, 31.000], ["M9", 518.550, 19.000], ["M9", 518.550, 25.000], ["M9", 518.550, 31.000], ["M9", 531.050, 69.000], ["M9", 531.050, 75.000], ["M9", 531.050, 81.000], ["M9", 524.800, 69.000], ["M9", 524.800, 75.000], ["M9", 524.800, 81.000], ["M9", 518.550, 69.000], ["M9", 518.550, 75.000], ["M9", 518.550, 81.000], ["M9", 531.050, 119.000], ["M9", 531.050, 125.000], ["M9", 531.050, 131.000], ["M9", 524.800, 119.000], ["M9", 524.800, 125.000], ["M9", 524.800, 131.000], ["M9", 518.550, 119.000], ["M9", 518.550, 125.000], ["M9", 518.550, 131.000], ["M9", 531.050, 169.000], ["M9", 531.050, 175.000], ["M9", 531.050, 181.000], ["M9", 524.800, 169.000], ["M9", 524.800, 175.000], ["M9", 524.800, 181.000], ["M9", 518.550, 169.000], ["M9", 518.550, 175.000], ["M9", 518.550, 181.000], ["M9", 531.050, 219.000], ["M9", 531.050, 225.000], ["M9", 531.050, 231.000], ["M9", 524.800, 219.000], ["M9", 524.800, 225.000], ["M9", 524.800, 231.000], ["M9", 518.550, 219.000], ["M9", 518.550, 225.000], ["M9", 518.550, 231.000]]
-sources.VSS = [["M9", 27.925, 44.000], ["M9", 27.925, 50.000], ["M9", 27.925, 56.000], ["M9", 21.675, 44.000], ["M9", 21.675, 50.000], ["M9", 21.675, 56.000], ["M9", 27.925, 94.000], ["M9", 27.925, 100.000], ["M9", 27.925, 106.000], ["M9", 21.675, 94.000], ["M9", 21.675, 100.000], ["M9", 21.675, 106.000], ["M9", 27.925, 144.000], ["M9", 27.925, 150.000], ["M9", 27.925, 156.000], ["M9", 21.675, 144.000], ["M9", 21.675, 150.000], ["M9", 21.675, 156.000], ["M9", 27.925, 194.000], ["M9", 27.925, 200.000], ["M9", 27.925, 206.000], ["M9", 21.675, 194.000], ["M9", 21.675, 200.000], ["M9", 21.675, 206.000], ["M9", 27.925, 244.000], ["M9", 27.925, 250.000], ["M9", 27.925, 256.000], ["M9", 21.675, 244.000], ["M9", 21.675, 250.000], ["M9", 21.675, 256.000], ["M9", 77.925, 44.000], ["M9", 77.925, 50.000], ["M9", 77.925, 56.000], ["M9", 71.675, 44.000], ["M9", 71.675, 50.000], ["M9", 71.675, 56.000], ["M9", 77.925, 94.000], ["M9", 77.925, 100.000], ["M9", 77.925, 106.000], ["M9", 71.675, 94.000], ["M9", 71.675, 100.000], ["M9", 71.675, 106.000], ["M9", 77.925, 144.000], ["M9", 77.925, 150.000], ["M9", 77.925, 156.000], ["M9", 71.675, 144.000], ["M9", 71.675, 150.000], ["M9", 71.675, 156.000], ["M9", 77.925, 194.000], ["M9", 77.925, 200.000], ["M9", 77.925, 206.000], ["M9", 71.675, 194.000], ["M9", 71.675, 200.000], ["M9", 71.675, 206.000], ["M9", 77.925, 244.000], ["M9", 77.925, 250.000], ["M9", 77.925, 256.000], ["M9", 71.675, 244.000], ["M9", 71.675, 250.000], ["M9", 71.675, 256.000], ["M9", 127.925, 44.000], ["M9", 127.925, 50.000], ["M9", 127.925, 56.000], ["M9", 121.675, 44.000], ["M9", 121.675, 50.000], ["M9", 121.675, 56.000], ["M9", 127.925, 94.000], ["M9", 127.925, 100.000], ["M9", 127.925, 106.000], ["M9", 121.675, 94.000], ["M9", 121.675, 100.000], ["M9", 121.675, 106.000], ["M9", 127.925, 144.000], ["M9", 127.925, 150.000], ["M9", 127.925, 156.000], ["M9", 121.675, 144.000], ["M9", 121.675, 150.000], ["M9", 121.675, 156.000], ["M9", 127.925, 194.000], ["M9", 127.925, 200.000], ["M9", 127.925, 206.000], ["M9", 121.675, 194.000], ["M9", 121.675, 200.000], ["M9", 121.675, 206.000], ["M9", 127.925, 244.000], ["M9", 127.925, 250.000], ["M9", 127.925, 256.000], ["M9", 121.675, 244.000], ["M9", 121.675, 250.000], ["M9", 121.675, 256.000], ["M9", 177.925, 44.000], ["M9", 177.925, 50.000], ["M9", 177.925, 56.000], ["M9", 171.675, 44.000], ["M9", 171.675, 50.000], ["M9", 171.675, 56.000], ["M9", 177.925, 94.000], ["M9", 177.925, 100.000], ["M9", 177.925, 106.000], ["M9", 171.675, 94.000], ["M9", 171.675, 100.000], ["M9", 171.675, 106.000], ["M9", 177.925, 144.000], ["M9", 177.925, 150.000], ["M9", 177.925, 156.000], ["M9", 171.675, 144.000], ["M9", 171.675, 150.000], ["M9", 171.675, 156.000], ["M9", 177.925, 194.000], ["M9", 177.925, 200.000], ["M9", 177.925, 206.000], ["M9", 171.675, 194.000], ["M9", 171.675, 200.000], ["M9", 171.675, 206.000], ["M9", 177.925, 244.000], ["M9", 177.925, 250.000], ["M9", 177.925, 256.000], ["M9", 171.675, 244.000], ["M9", 171.675, 250.000], ["M9", 171.675, 256.000], ["M9", 227.925, 44.000], ["M9", 227.925, 50.000], ["M9", 227.925, 56.000], ["M9", 221.675, 44.000], ["M9", 221.675, 50.000], ["M9", 221.675, 56.000], ["M9", 227.925, 94.000], ["M9", 227.925, 100.000], ["M9", 227.925, 106.000], ["M9", 221.675, 94.000], ["M9", 221.675, 100.000], ["M9", 221.675, 106.000], ["M9", 227.925, 144.000], ["M9", 227.925, 150.000], ["M9", 227.925, 156.000], ["M9", 221.675, 144.000], ["M9", 221.675, 150.000], ["M9", 221.675, 156.000], ["M9", 227.925, 194.000], ["M9", 227.925, 200.000], ["M9", 227.925, 206.000], ["M9", 221.675, 194.000], ["M9", 221.675, 200.000], ["M9", 221.675, 206.000], ["M9", 227.925, 244.000], ["M9", 227.925, 250.000], ["M9", 227.925, 256.000], ["M9", 221.675, 244.000], ["M9", 221.675, 250.000], ["M9", 221.675, 256.000], ["M9", 277.925, 44.000], ["M9", 277.925, 50.000], ["M9", 277.925, 56.000], ["M9", 271.675, 44.000], ["M9", 271.675, 50.000], ["M9", 271.675, 56.000], ["M9", 277.925, 94.000], ["M9", 277.925, 100.000], ["M9", 277.925, 106.000], ["M9", 271.675, 94.000], ["M9", 271.675, 100.000], ["M9", 271.675, 106.000], ["M9", 277.925, 144.000], ["M9", 277.925, 150.000], ["M9", 277.925, 156.000], ["M9", 271.675, 144.000], ["M9", 271.675, 150.000], ["M9", 271.675, 156.000], ["M9", 277.925, 194.000], ["M9", 277.925, 200.000], ["M9", 277.925, 206.000], ["M9", 271.675, 194.000], ["M9", 271.675, 200.000], ["M9", 271.675, 206.000], ["M9", 277.925, 244.000], ["M9", 277.925, 250.000], ["M9", 277.925, 256.000], ["M9", 271.675, 244.000], ["M9", 271.675, 250.000], ["M9", 271.675, 256.000], ["M9", 327.925, 44.000], ["M9", 327.925, 50.000], ["M9", 327.925, 56.000], ["M9", 321.675, 44.000], ["M9", 321.675, 50.000], ["M9", 321.675, 56.000], ["M9", 327.925, 94.000], ["M9", 327.925, 100.000], ["M9", 327.925, 106.000], ["M9", 321.675, 94.000], ["M9", 321.675, 100.000], ["M9", 321.675, 106.000], ["M9", 327.925, 144.000], ["M9", 327.925, 150.000], ["M9", 327.925, 156.000], ["M9", 321.675, 144.000], ["M9", 321.675, 150.000], ["M9", 321.675, 156.000], ["M9", 327.925, 194.000], ["M9", 327.925, 200.000], ["M9", 327.925, 206.000], ["M9", 321.675, 194.000], ["M9", 321.675, 200.000], ["M9", 321.675, 206.000], ["M9", 327.925, 244.000], ["M9", 327.925, 250.000], ["M9", 327.925, 256.000], ["M9", 321.675, 244.000], ["M9", 321.675, 250.000], ["M9", 321.675, 256.000], ["M9", 377.925, 44.000], ["M9", 377.925, 50.000], ["M9", 377.925, 56.000], ["M9", 371.675, 44.000], ["M9", 371.675, 50.000], ["M9", 371.675, 56.000], ["M9", 377.925, 94.000], ["M9", 377.925, 100.000], ["M9", 377.925, 106.000], ["M9", 371.675, 94.000], ["M9", 371.675, 100.000], ["M9", 371.675, 106.000], ["M9", 377.925, 144.000], ["M9", 377.925, 150.000], ["M9", 377.925, 156.000], ["M9", 371.675, 144.000], ["M9", 371.675, 150.000], ["M9", 371.675, 156.000], ["M9", 377.925, 194.000], ["M9", 377.925, 200.000], ["M9", 377.925, 206.000], ["M9", 371.675, 194.000], ["M9", 371.675, 200.000], ["M9", 371.675, 206.000], ["M9", 377.925, 244.000], ["M9", 377.925, 250.000], ["M9", 377.925, 256.000], ["M9", 371.675, 244.000], ["M9", 371.675, 250.000], ["M9", 371.675, 256.000], ["M9", 427.925, 44.000], ["M9", 427.925, 50.000], ["M9", 427.925, 56.000], ["M9", 421.675, 44.000], ["M9", 421.675, 50.000], ["M9", 421.675, 56.000], ["M9", 427.925, 94.000], ["M9", 427.925, 100.000], ["M9", 427.925, 106.000], ["M9", 421.675, 94.000], ["M9", 421.675, 100.000], ["M9", 421.675, 106.000], ["M9", 427.925, 144.000], ["M9", 427.925, 150.000], ["M9", 427.925, 156.000], ["M9", 421.675, 144.000], ["M9", 421.675, 150.000], ["M9", 421.675, 156.000], ["M9", 427.925, 194.000], ["M9", 427.925, 200.000], ["M9", 427.925, 206.000], ["M9", 421.675, 194.000], ["M9", 421.675, 200.000], ["M9", 421.675, 206.000], ["M9", 427.925, 244.000], ["M9", 427.925, 250.000], ["M9", 427.925, 256.000], ["M9", 421.675, 244.000], ["M9", 421.675, 250.000], ["M9", 421.675, 256.000], ["M9", 477.925, 44.000], ["M9", 477.925, 50.000], ["M9", 477.925, 56.000], ["M9", 471.675, 44.000], ["M9", 471.675, 50.000], ["M9", 471.675, 56.000], ["M9", 477.925, 94.000], ["M9", 477.925, 100.000], ["M9", 477.925, 106.000], ["M9", 471.675, 94.000], ["M9", 471.675, 100.000], ["M9", 471.675, 106.000], ["M9", 477.925, 144.000], ["M9", 477.925, 150.000], ["M9", 477.925, 156.000], ["M9", 471.675, 144.000], ["M9", 471.675, 150.000], ["M9", 471.675, 156.000], ["M9", 477.925, 194.000], ["M9", 477.925, 200.000], ["M9", 477.925, 206.000], ["M9", 471.675, 194.000], ["M9", 471.675, 200.000], ["M9", 471.675, 206.000], ["M9", 477.925, 244.000], ["M9", 477.925, 250.000], ["M9", 477.925, 256.000], ["M9", 471.675, 244.000], ["M9", 471.675, 250.000], ["M9", 471.675, 256.000], ["M9", 527.925, 44.000], ["M9", 527.925, 50.000], ["M9", 527.925, 56.000], ["M9", 521.675, 44.000], ["M9", 521.675, 50.000], ["M9", 521.675, 56.000], ["M9", 527.925, 94.000], ["M9", 527.925, 100.000], ["M9", 527.925, 106.000], ["M9", 521.675, 94.000], ["M9", 521.675, 100.000], ["M9", 521.675, 106.000], ["M9", 527.925, 144.000], ["M9", 527.925, 150.000], ["M9", 527.925, 156.000], ["M9", 521.675, 144.000], ["M9", 521.675, 150.000], ["M9", 521.675, 156.000], ["M9", 527.925, 194.000], ["M9", 527.925, 200.000], ["M9", 527.925, 206.000], ["M9", 521.675, 194.000], ["M9", 521.675, 200.000], ["M9", 521.675, 206.000]]
+sources.VDD = [["M9", 22.315, 19.000], ["M9", 22.315, 25.000], ["M9", 22.315, 31.000], ["M9", 16.065, 19.000], ["M9", 16.065, 25.000], ["M9", 16.065, 31.000], ["M9", 22.315, 69.000], ["M9", 22.315, 75.000], ["M9", 22.315, 81.000], ["M9", 16.065, 69.000], ["M9", 16.065, 75.000], ["M9", 16.065, 81.000], ["M9", 22.315, 119.000], ["M9", 22.315, 125.000], ["M9", 22.315, 131.000], ["M9", 16.065, 119.000], ["M9", 16.065, 125.000], ["M9", 16.065, 131.000], ["M9", 22.315, 169.000], ["M9", 22.315, 175.000], ["M9", 22.315, 181.000], ["M9", 16.065, 169.000], ["M9", 16.065, 175.000], ["M9", 16.065, 181.000], ["M9", 22.315, 219.000], ["M9", 22.315, 225.000], ["M9", 22.315, 231.000], ["M9", 16.065, 219.000], ["M9", 16.065, 225.000], ["M9", 16.065, 231.000], ["M9", 72.315, 19.000], ["M9", 72.315, 25.000], ["M9", 72.315, 31.000], ["M9", 66.065, 19.000], ["M9", 66.065, 25.000], ["M9", 66.065, 31.000], ["M9", 72.315, 69.000], ["M9", 72.315, 75.000], ["M9", 72.315, 81.000], ["M9", 66.065, 69.000], ["M9", 66.065, 75.000], ["M9", 66.065, 81.000], ["M9", 72.315, 119.000], ["M9", 72.315, 125.000], ["M9", 72.315, 131.000], ["M9", 66.065, 119.000], ["M9", 66.065, 125.000], ["M9", 66.065, 131.000], ["M9", 72.315, 169.000], ["M9", 72.315, 175.000], ["M9", 72.315, 181.000], ["M9", 66.065, 169.000], ["M9", 66.065, 175.000], ["M9", 66.065, 181.000], ["M9", 72.315, 219.000], ["M9", 72.315, 225.000], ["M9", 72.315, 231.000], ["M9", 66.065, 219.000], ["M9", 66.065, 225.000], ["M9", 66.065, 231.000], ["M9", 122.315, 19.000], ["M9", 122.315, 25.000], ["M9", 122.315, 31.000], ["M9", 116.065, 19.000], ["M9", 116.065, 25.000], ["M9", 116.065, 31.000], ["M9", 122.315, 69.000], ["M9", 122.315, 75.000], ["M9", 122.315, 81.000], ["M9", 116.065, 69.000], ["M9", 116.065, 75.000], ["M9", 116.065, 81.000], ["M9", 122.315, 119.000], ["M9", 122.315, 125.000], ["M9", 122.315, 131.000], ["M9", 116.065, 119.000], ["M9", 116.065, 125.000], ["M9", 116.065, 131.000], ["M9", 122.315, 169.000], ["M9", 122.315, 175.000], ["M9", 122.315, 181.000], ["M9", 116.065, 169.000], ["M9", 116.065, 175.000], ["M9", 116.065, 181.000], ["M9", 122.315, 219.000], ["M9", 122.315, 225.000], ["M9", 122.315, 231.000], ["M9", 116.065, 219.000], ["M9", 116.065, 225.000], ["M9", 116.065, 231.000], ["M9", 172.315, 19.000], ["M9", 172.315, 25.000], ["M9", 172.315, 31.000], ["M9", 166.065, 19.000], ["M9", 166.065, 25.000], ["M9", 166.065, 31.000], ["M9", 172.315, 69.000], ["M9", 172.315, 75.000], ["M9", 172.315, 81.000], ["M9", 166.065, 69.000], ["M9", 166.065, 75.000], ["M9", 166.065, 81.000], ["M9", 172.315, 119.000], ["M9", 172.315, 125.000], ["M9", 172.315, 131.000], ["M9", 166.065, 119.000], ["M9", 166.065, 125.000], ["M9", 166.065, 131.000], ["M9", 172.315, 169.000], ["M9", 172.315, 175.000], ["M9", 172.315, 181.000], ["M9", 166.065, 169.000], ["M9", 166.065, 175.000], ["M9", 166.065, 181.000], ["M9", 172.315, 219.000], ["M9", 172.315, 225.000], ["M9", 172.315, 231.000], ["M9", 166.065, 219.000], ["M9", 166.065, 225.000], ["M9", 166.065, 231.000], ["M9", 222.315, 19.000], ["M9", 222.315, 25.000], ["M9", 222.315, 31.000], ["M9", 216.065, 19.000], ["M9", 216.065, 25.000], ["M9", 216.065, 31.000], ["M9", 222.315, 69.000], ["M9", 222.315, 75.000], ["M9", 222.315, 81.000], ["M9", 216.065, 69.000], ["M9", 216.065, 75.000], ["M9", 216.065, 81.000], ["M9", 222.315, 119.000], ["M9", 222.315, 125.000], ["M9", 222.315, 131.000], ["M9", 216.065, 119.000], ["M9", 216.065, 125.000], ["M9", 216.065, 131.000], ["M9", 222.315, 169.000], ["M9", 222.315, 175.000], ["M9", 222.315, 181.000], ["M9", 216.065, 169.000], ["M9", 216.065, 175.000], ["M9", 216.065, 181.000], ["M9", 222.315, 219.000], ["M9", 222.315, 225.000], ["M9", 222.315, 231.000], ["M9", 216.065, 219.000], ["M9", 216.065, 225.000], ["M9", 216.065, 231.000], ["M9", 272.315, 19.000], ["M9", 272.315, 25.000], ["M9", 272.315, 31.000], ["M9", 266.065, 19.000], ["M9", 266.065, 25.000], ["M9", 266.065, 31.000], ["M9", 272.315, 69.000], ["M9", 272.315, 75.000], ["M9", 272.315, 81.000], ["M9", 266.065, 69.000], ["M9", 266.065, 75.000], ["M9", 266.065, 81.000], ["M9", 272.315, 119.000], ["M9", 272.315, 125.000], ["M9", 272.315, 131.000], ["M9", 266.065, 119.000], ["M9", 266.065, 125.000], ["M9", 266.065, 131.000], ["M9", 272.315, 169.000], ["M9", 272.315, 175.000], ["M9", 272.315, 181.000], ["M9", 266.065, 169.000], ["M9", 266.065, 175.000], ["M9", 266.065, 181.000], ["M9", 272.315, 219.000], ["M9", 272.315, 225.000], ["M9", 272.315, 231.000], ["M9", 266.065, 219.000], ["M9", 266.065, 225.000], ["M9", 266.065, 231.000], ["M9", 322.315, 19.000], ["M9", 322.315, 25.000], ["M9", 322.315, 31.000], ["M9", 316.065, 19.000], ["M9", 316.065, 25.000], ["M9", 316.065, 31.000], ["M9", 322.315, 69.000], ["M9", 322.315, 75.000], ["M9", 322.315, 81.000], ["M9", 316.065, 69.000], ["M9", 316.065, 75.000], ["M9", 316.065, 81.000], ["M9", 322.315, 119.000], ["M9", 322.315, 125.000], ["M9", 322.315, 131.000], ["M9", 316.065, 119.000], ["M9", 316.065, 125.000], ["M9", 316.065, 131.000], ["M9", 322.315, 169.000], ["M9", 322.315, 175.000], ["M9", 322.315, 181.000], ["M9", 316.065, 169.000], ["M9", 316.065, 175.000], ["M9", 316.065, 181.000], ["M9", 322.315, 219.000], ["M9", 322.315, 225.000], ["M9", 322.315, 231.000], ["M9", 316.065, 219.000], ["M9", 316.065, 225.000], ["M9", 316.065, 231.000], ["M9", 372.315, 19.000], ["M9", 372.315, 25.000], ["M9", 372.315, 31.000], ["M9", 366.065, 19.000], ["M9", 366.065, 25.000], ["M9", 366.065, 31.000], ["M9", 372.315, 69.000], ["M9", 372.315, 75.000], ["M9", 372.315, 81.000], ["M9", 366.065, 69.000], ["M9", 366.065, 75.000], ["M9", 366.065, 81.000], ["M9", 372.315, 119.000], ["M9", 372.315, 125.000], ["M9", 372.315, 131.000], ["M9", 366.065, 119.000], ["M9", 366.065, 125.000], ["M9", 366.065, 131.000], ["M9", 372.315, 169.000], ["M9", 372.315, 175.000], ["M9", 372.315, 181.000], ["M9", 366.065, 169.000], ["M9", 366.065, 175.000], ["M9", 366.065, 181.000], ["M9", 372.315, 219.000], ["M9", 372.315, 225.000], ["M9", 372.315, 231.000], ["M9", 366.065, 219.000], ["M9", 366.065, 225.000], ["M9", 366.065, 231.000], ["M9", 422.315, 19.000], ["M9", 422.315, 25.000], ["M9", 422.315, 31.000], ["M9", 416.065, 19.000], ["M9", 416.065, 25.000], ["M9", 416.065, 31.000], ["M9", 422.315, 69.000], ["M9", 422.315, 75.000], ["M9", 422.315, 81.000], ["M9", 416.065, 69.000], ["M9", 416.065, 75.000], ["M9", 416.065, 81.000], ["M9", 422.315, 119.000], ["M9", 422.315, 125.000], ["M9", 422.315, 131.000], ["M9", 416.065, 119.000], ["M9", 416.065, 125.000], ["M9", 416.065, 131.000], ["M9", 422.315, 169.000], ["M9", 422.315, 175.000], ["M9", 422.315, 181.000], ["M9", 416.065, 169.000], ["M9", 416.065, 175.000], ["M9", 416.065, 181.000], ["M9", 422.315, 219.000], ["M9", 422.315, 225.000], ["M9", 422.315, 231.000], ["M9", 416.065, 219.000], ["M9", 416.065, 225.000], ["M9", 416.065, 231.000], ["M9", 472.315, 19.000], ["M9", 472.315, 25.000], ["M9", 472.315, 31.000], ["M9", 466.065, 19.000], ["M9", 466.065, 25.000], ["M9", 466.065, 31.000], ["M9", 472.315, 69.000], ["M9", 472.315, 75.000], ["M9", 472.315, 81.000], ["M9", 466.065, 69.000], ["M9", 466.065, 75.000], ["M9", 466.065, 81.000], ["M9", 472.315, 119.000], ["M9", 472.315, 125.000], ["M9", 472.315, 131.000], ["M9", 466.065, 119.000], ["M9", 466.065, 125.000], ["M9", 466.065, 131.000], ["M9", 472.315, 169.000], ["M9", 472.315, 175.000], ["M9", 472.315, 181.000], ["M9", 466.065, 169.000], ["M9", 466.065, 175.000], ["M9", 466.065, 181.000], ["M9", 472.315, 219.000], ["M9", 472.315, 225.000], ["M9", 472.315, 231.000], ["M9", 466.065, 219.000], ["M9", 466.065, 225.000], ["M9", 466.065, 231.000], ["M9", 522.315, 19.000], ["M9", 522.315, 25.000], ["M9", 522.315, 31.000], ["M9", 516.065, 19.000], ["M9", 516.065, 25.000], ["M9", 516.065, 31.000], ["M9", 522.315, 69.000], ["M9", 522.315, 75.000], ["M9", 522.315, 81.000], ["M9", 516.065, 69.000], ["M9", 516.065, 75.000], ["M9", 516.065, 81.000], ["M9", 522.315, 119.000], ["M9", 522.315, 125.000], ["M9", 522.315, 131.000], ["M9", 516.065, 119.000], ["M9", 516.065, 125.000], ["M9", 516.065, 131.000], ["M9", 522.315, 169.000], ["M9", 522.315, 175.000], ["M9", 522.315, 181.000], ["M9", 516.065, 169.000], ["M9", 516.065, 175.000], ["M9", 516.065, 181.000], ["M9", 522.315, 219.000], ["M9", 522.315, 225.000], ["M9", 522.315, 231.000], ["M9", 516.065, 219.000], ["M9", 516.065, 225.000], ["M9", 516.065, 231.000]]
+sources.VSS = [["M9", 25.440, 44.000], ["M9", 25.440, 50.000], ["M9", 25.440, 56.000], ["M9", 19.190, 44.000], ["M9", 19.190, 50.000], ["M9", 19.190, 56.000], ["M9", 12.940, 44.000], ["M9", 12.940, 50.000], ["M9", 12.940, 56.000], ["M9", 25.440, 94.000], ["M9", 25.440, 100.000], ["M9", 25.440, 106.000], ["M9", 19.190, 94.000], ["M9", 19.190, 100.000], ["M9", 19.190, 106.000], ["M9", 12.940, 94.000], ["M9", 12.940, 100.000], ["M9", 12.940, 106.000], ["M9", 25.440, 144.000], ["M9", 25.440, 150.000], ["M9", 25.440, 156.000], ["M9", 19.190, 144.000], ["M9", 19.190, 150.000], ["M9", 19.190, 156.000], ["M9", 12.940, 144.000], ["M9", 12.940, 150.000], ["M9", 12.940, 156.000], ["M9", 25.440, 194.000], ["M9", 25.440, 200.000], ["M9", 25.440, 206.000], ["M9", 19.190, 194.000], ["M9", 19.190, 200.000], ["M9", 19.190, 206.000], ["M9", 12.940, 194.000], ["M9", 12.940, 200.000], ["M9", 12.940, 206.000], ["M9", 25.440, 244.000], ["M9", 25.440, 250.000], ["M9", 25.440, 256.000], ["M9", 19.190, 244.000], ["M9", 19.190, 250.000], ["M9", 19.190, 256.000], ["M9", 12.940, 244.000], ["M9", 12.940, 250.000], ["M9", 12.940, 256.000], ["M9", 75.440, 44.000], ["M9", 75.440, 50.000], ["M9", 75.440, 56.000], ["M9", 69.190, 44.000], ["M9", 69.190, 50.000], ["M9", 69.190, 56.000], ["M9", 62.940, 44.000], ["M9", 62.940, 50.000], ["M9", 62.940, 56.000], ["M9", 75.440, 94.000], ["M9", 75.440, 100.000], ["M9", 75.440, 106.000], ["M9", 69.190, 94.000], ["M9", 69.190, 100.000], ["M9", 69.190, 106.000], ["M9", 62.940, 94.000], ["M9", 62.940, 100.000], ["M9", 62.940, 106.000], ["M9", 75.440, 144.000], ["M9", 75.440, 150.000], ["M9", 75.440, 156.000], ["M9", 69.190, 144.000], ["M9", 69.190, 150.000], ["M9", 69.190, 156.000], ["M9", 62.940, 144.000], ["M9", 62.940, 150.000], ["M9", 62.940, 156.000], ["M9", 75.440, 194.000], ["M9", 75.440, 200.000], ["M9", 75.440, 206.000], ["M9", 69.190, 194.000], ["M9", 69.190, 200.000], ["M9", 69.190, 206.000], ["M9", 62.940, 194.000], ["M9", 62.940, 200.000], ["M9", 62.940, 206.000], ["M9", 75.440, 244.000], ["M9", 75.440, 250.000], ["M9", 75.440, 256.000], ["M9", 69.190, 244.000], ["M9", 69.190, 250.000], ["M9", 69.190, 256.000], ["M9", 62.940, 244.000], ["M9", 62.940, 250.000], ["M9", 62.940, 256.000], ["M9", 125.440, 44.000], ["M9", 125.440, 50.000], ["M9", 125.440, 56.000], ["M9", 119.190, 44.000], ["M9", 119.190, 50.000], ["M9", 119.190, 56.000], ["M9", 112.940, 44.000], ["M9", 112.940, 50.000], ["M9", 112.940, 56.000], ["M9", 125.440, 94.000], ["M9", 125.440, 100.000], ["M9", 125.440, 106.000], ["M9", 119.190, 94.000], ["M9", 119.190, 100.000], ["M9", 119.190, 106.000], ["M9", 112.940, 94.000], ["M9", 112.940, 100.000], ["M9", 112.940, 106.000], ["M9", 125.440, 144.000], ["M9", 125.440, 150.000], ["M9", 125.440, 156.000], ["M9", 119.190, 144.000], ["M9", 119.190, 150.000], ["M9", 119.190, 156.000], ["M9", 112.940, 144.000], ["M9", 112.940, 150.000], ["M9", 112.940, 156.000], ["M9", 125.440, 194.000], ["M9", 125.440, 200.000], ["M9", 125.440, 206.000], ["M9", 119.190, 194.000], ["M9", 119.190, 200.000], ["M9", 119.190, 206.000], ["M9", 112.940, 194.000], ["M9", 112.940, 200.000], ["M9", 112.940, 206.000], ["M9", 125.440, 244.000], ["M9", 125.440, 250.000], ["M9", 125.440, 256.000], ["M9", 119.190, 244.000], ["M9", 119.190, 250.000], ["M9", 119.190, 256.000], ["M9", 112.940, 244.000], ["M9", 112.940, 250.000], ["M9", 112.940, 256.000], ["M9", 175.440, 44.000], ["M9", 175.440, 50.000], ["M9", 175.440, 56.000], ["M9", 169.190, 44.000], ["M9", 169.190, 50.000], ["M9", 169.190, 56.000], ["M9", 162.940, 44.000], ["M9", 162.940, 50.000], ["M9", 162.940, 56.000], ["M9", 175.440, 94.000], ["M9", 175.440, 100.000], ["M9", 175.440, 106.000], ["M9", 169.190, 94.000], ["M9", 169.190, 100.000], ["M9", 169.190, 106.000], ["M9", 162.940, 94.000], ["M9", 162.940, 100.000], ["M9", 162.940, 106.000], ["M9", 175.440, 144.000], ["M9", 175.440, 150.000], ["M9", 175.440, 156.000], ["M9", 169.190, 144.000], ["M9", 169.190, 150.000], ["M9", 169.190, 156.000], ["M9", 162.940, 144.000], ["M9", 162.940, 150.000], ["M9", 162.940, 156.000], ["M9", 175.440, 194.000], ["M9", 175.440, 200.000], ["M9", 175.440, 206.000], ["M9", 169.190, 194.000], ["M9", 169.190, 200.000], ["M9", 169.190, 206.000], ["M9", 162.940, 194.000], ["M9", 162.940, 200.000], ["M9", 162.940, 206.000], ["M9", 175.440, 244.000], ["M9", 175.440, 250.000], ["M9", 175.440, 256.000], ["M9", 169.190, 244.000], ["M9", 169.190, 250.000], ["M9", 169.190, 256.000], ["M9", 162.940, 244.000], ["M9", 162.940, 250.000], ["M9", 162.940, 256.000], ["M9", 225.440, 44.000], ["M9", 225.440, 50.000], ["M9", 225.440, 56.000], ["M9", 219.190, 44.000], ["M9", 219.190, 50.000], ["M9", 219.190, 56.000], ["M9", 212.940, 44.000], ["M9", 212.940, 50.000], ["M9", 212.940, 56.000], ["M9", 225.440, 94.000], ["M9", 225.440, 100.000], ["M9", 225.440, 106.000], ["M9", 219.190, 94.000], ["M9", 219.190, 100.000], ["M9", 219.190, 106.000], ["M9", 212.940, 94.000], ["M9", 212.940, 100.000], ["M9", 212.940, 106.000], ["M9", 225.440, 144.000], ["M9", 225.440, 150.000], ["M9", 225.440, 156.000], ["M9", 219.190, 144.000], ["M9", 219.190, 150.000], ["M9", 219.190, 156.000], ["M9", 212.940, 144.000], ["M9", 212.940, 150.000], ["M9", 212.940, 156.000], ["M9", 225.440, 194.000], ["M9", 225.440, 200.000], ["M9", 225.440, 206.000], ["M9", 219.190, 194.000], ["M9", 219.190, 200.000], ["M9", 219.190, 206.000], ["M9", 212.940, 194.000], ["M9", 212.940, 200.000], ["M9", 212.940, 206.000], ["M9", 225.440, 244.000], ["M9", 225.440, 250.000], ["M9", 225.440, 256.000], ["M9", 219.190, 244.000], ["M9", 219.190, 250.000], ["M9", 219.190, 256.000], ["M9", 212.940, 244.000], ["M9", 212.940, 250.000], ["M9", 212.940, 256.000], ["M9", 275.440, 44.000], ["M9", 275.440, 50.000], ["M9", 275.440, 56.000], ["M9", 269.190, 44.000], ["M9", 269.190, 50.000], ["M9", 269.190, 56.000], ["M9", 262.940, 44.000], ["M9", 262.940, 50.000], ["M9", 262.940, 56.000], ["M9", 275.440, 94.000], ["M9", 275.440, 100.000], ["M9", 275.440, 106.000], ["M9", 269.190, 94.000], ["M9", 269.190, 100.000], ["M9", 269.190, 106.000], ["M9", 262.940, 94.000], ["M9", 262.940, 100.000], ["M9", 262.940, 106.000], ["M9", 275.440, 144.000], ["M9", 275.440, 150.000], ["M9", 275.440, 156.000], ["M9", 269.190, 144.000], ["M9", 269.190, 150.000], ["M9", 269.190, 156.000], ["M9", 262.940, 144.000], ["M9", 262.940, 150.000], ["M9", 262.940, 156.000], ["M9", 275.440, 194.000], ["M9", 275.440, 200.000], ["M9", 275.440, 206.000], ["M9", 269.190, 194.000], ["M9", 269.190, 200.000], ["M9", 269.190, 206.000], ["M9", 262.940, 194.000], ["M9", 262.940, 200.000], ["M9", 262.940, 206.000], ["M9", 275.440, 244.000], ["M9", 275.440, 250.000], ["M9", 275.440, 256.000], ["M9", 269.190, 244.000], ["M9", 269.190, 250.000], ["M9", 269.190, 256.000], ["M9", 262.940, 244.000], ["M9", 262.940, 250.000], ["M9", 262.940, 256.000], ["M9", 325.440, 44.000], ["M9", 325.440, 50.000], ["M9", 325.440, 56.000], ["M9", 319.190, 44.000], ["M9", 319.190, 50.000], ["M9", 319.190, 56.000], ["M9", 312.940, 44.000], ["M9", 312.940, 50.000], ["M9", 312.940, 56.000], ["M9", 325.440, 94.000], ["M9", 325.440, 100.000], ["M9", 325.440, 106.000], ["M9", 319.190, 94.000], ["M9", 319.190, 100.000], ["M9", 319.190, 106.000], ["M9", 312.940, 94.000], ["M9", 312.940, 100.000], ["M9", 312.940, 106.000], ["M9", 325.440, 144.000], ["M9", 325.440, 150.000], ["M9", 325.440, 156.000], ["M9", 319.190, 144.000], ["M9", 319.190, 150.000], ["M9", 319.190, 156.000], ["M9", 312.940, 144.000], ["M9", 312.940, 150.000], ["M9", 312.940, 156.000], ["M9", 325.440, 194.000], ["M9", 325.440, 200.000], ["M9", 325.440, 206.000], ["M9", 319.190, 194.000], ["M9", 319.190, 200.000], ["M9", 319.190, 206.000], ["M9", 312.940, 194.000], ["M9", 312.940, 200.000], ["M9", 312.940, 206.000], ["M9", 325.440, 244.000], ["M9", 325.440, 250.000], ["M9", 325.440, 256.000], ["M9", 319.190, 244.000], ["M9", 319.190, 250.000], ["M9", 319.190, 256.000], ["M9", 312.940, 244.000], ["M9", 312.940, 250.000], ["M9", 312.940, 256.000], ["M9", 375.440, 44.000], ["M9", 375.440, 50.000], ["M9", 375.440, 56.000], ["M9", 369.190, 44.000], ["M9", 369.190, 50.000], ["M9", 369.190, 56.000], ["M9", 362.940, 44.000], ["M9", 362.940, 50.000], ["M9", 362.940, 56.000], ["M9", 375.440, 94.000], ["M9", 375.440, 100.000], ["M9", 375.440, 106.000], ["M9", 369.190, 94.000], ["M9", 369.190, 100.000], ["M9", 369.190, 106.000], ["M9", 362.940, 94.000], ["M9", 362.940, 100.000], ["M9", 362.940, 106.000], ["M9", 375.440, 144.000], ["M9", 375.440, 150.000], ["M9", 375.440, 156.000], ["M9", 369.190, 144.000], ["M9", 369.190, 150.000], ["M9", 369.190, 156.000], ["M9", 362.940, 144.000], ["M9", 362.940, 150.000], ["M9", 362.940, 156.000], ["M9", 375.440, 194.000], ["M9", 375.440, 200.000], ["M9", 375.440, 206.000], ["M9", 369.190, 194.000], ["M9", 369.190, 200.000], ["M9", 369.190, 206.000], ["M9", 362.940, 194.000], ["M9", 362.940, 200.000], ["M9", 362.940, 206.000], ["M9", 375.440, 244.000], ["M9", 375.440, 250.000], ["M9", 375.440, 256.000], ["M9", 369.190, 244.000], ["M9", 369.190, 250.000], ["M9", 369.190, 256.000], ["M9", 362.940, 244.000], ["M9", 362.940, 250.000], ["M9", 362.940, 256.000], ["M9", 425.440, 44.000], ["M9", 425.440, 50.000], ["M9", 425.440, 56.000], ["M9", 419.190, 44.000], ["M9", 419.190, 50.000], ["M9", 419.190, 56.000], ["M9", 412.940, 44.000], ["M9", 412.940, 50.000], ["M9", 412.940, 56.000], ["M9", 425.440, 94.000], ["M9", 425.440, 100.000], ["M9", 425.440, 106.000], ["M9", 419.190, 94.000], ["M9", 419.190, 100.000], ["M9", 419.190, 106.000], ["M9", 412.940, 94.000], ["M9", 412.940, 100.000], ["M9", 412.940, 106.000], ["M9", 425.440, 144.000], ["M9", 425.440, 150.000], ["M9", 425.440, 156.000], ["M9", 419.190, 144.000], ["M9", 419.190, 150.000], ["M9", 419.190, 156.000], ["M9", 412.940, 144.000], ["M9", 412.940, 150.000], ["M9", 412.940, 156.000], ["M9", 425.440, 194.000], ["M9", 425.440, 200.000], ["M9", 425.440, 206.000], ["M9", 419.190, 194.000], ["M9", 419.190, 200.000], ["M9", 419.190, 206.000], ["M9", 412.940, 194.000], ["M9", 412.940, 200.000], ["M9", 412.940, 206.000], ["M9", 425.440, 244.000], ["M9", 425.440, 250.000], ["M9", 425.440, 256.000], ["M9", 419.190, 244.000], ["M9", 419.190, 250.000], ["M9", 419.190, 256.000], ["M9", 412.940, 244.000], ["M9", 412.940, 250.000], ["M9", 412.940, 256.000], ["M9", 475.440, 44.000], ["M9", 475.440, 50.000], ["M9", 475.440, 56.000], ["M9", 469.190, 44.000], ["M9", 469.190, 50.000], ["M9", 469.190, 56.000], ["M9", 462.940, 44.000], ["M9", 462.940, 50.000], ["M9", 462.940, 56.000], ["M9", 475.440, 94.000], ["M9", 475.440, 100.000], ["M9", 475.440, 106.000], ["M9", 469.190, 94.000], ["M9", 469.190, 100.000], ["M9", 469.190, 106.000], ["M9", 462.940, 94.000], ["M9", 462.940, 100.000], ["M9", 462.940, 106.000], ["M9", 475.440, 144.000], ["M9", 475.440, 150.000], ["M9", 475.440, 156.000], ["M9", 469.190, 144.000], ["M9", 469.190, 150.000], ["M9", 469.190, 156.000], ["M9", 462.940, 144.000], ["M9", 462.940, 150.000], ["M9", 462.940, 156.000], ["M9", 475.440, 194.000], ["M9", 475.440, 200.000], ["M9", 475.440, 206.000], ["M9", 469.190, 194.000], ["M9", 469.190, 200.000], ["M9", 469.190, 206.000], ["M9", 462.940, 194.000], ["M9", 462.940, 200.000], ["M9", 462.940, 206.000], ["M9", 475.440, 244.000], ["M9", 475.440, 250.000], ["M9", 475.440, 256.000], ["M9", 469.190, 244.000], ["M9", 469.190, 250.000], ["M9", 469.190, 256.000], ["M9", 462.940, 244.000], ["M9", 462.940, 250.000], ["M9", 462.940, 256.000], ["M9", 525.440, 44.000], ["M9", 525.440, 50.000], ["M9", 525.440, 56.000], ["M9", 519.190, 44.000], ["M9", 519.190, 50.000], ["M9", 519.190, 56.000], ["M9", 512.940, 44.000], ["M9", 512.940, 50.000], ["M9", 512.940, 56.000], ["M9", 525.440, 94.000], ["M9", 525.440, 100.000], ["M9", 525.440, 106.000], ["M9", 519.190, 94.000], ["M9", 519.190, 100.000], ["M9", 519.190, 106.000], ["M9", 512.940, 94.000], ["M9", 512.940, 100.000], ["M9", 512.940, 106.000], ["M9", 525.440, 144.000], ["M9", 525.440, 150.000], ["M9", 525.440, 156.000], ["M9", 519.190, 144.000], ["M9", 519.190, 150.000], ["M9", 519.190, 156.000], ["M9", 512.940, 144.000], ["M9", 512.940, 150.000], ["M9", 512.940, 156.000], ["M9", 525.440, 194.000], ["M9", 525.440, 200.000], ["M9", 525.440, 206.000], ["M9", 519.190, 194.000], ["M9", 519.190, 200.000], ["M9", 519.190, 206.000], ["M9", 512.940, 194.000], ["M9", 512.940, 200.000], ["M9", 512.940, 206.000]]
