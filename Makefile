@@ -267,6 +267,8 @@ signoff: gds-all views
 	@python3 scripts/scan_map.py --check --csv $(BUILD)/signoff/scan_map.csv --measured $(BUILD)/signoff/scan_measured.csv
 	@python3 scripts/bist_faults.py --results $(BUILD)/signoff/bist_results.csv
 	@python3 scripts/bist_map.py --check --rst doc/bist_map.rst --results $(BUILD)/signoff/bist_results.csv
+	@python3 scripts/bist_faults.py --netlist final --results $(BUILD)/signoff/bist_results_final.csv
+	@python3 scripts/bist_map.py --check --rst doc/bist_map.rst --results $(BUILD)/signoff/bist_results_final.csv
 	@bash scripts/fourstate.sh
 	@$(MAKE) --no-print-directory flat-timing
 
