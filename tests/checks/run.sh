@@ -223,6 +223,26 @@ bist_map good PASS
 bist_map swapped "u_lane0.g_ram\[1\].u_ram.u_ram: the map gives BIST_FAIL_LO 0x00004000, the fault run read 0x00002000"
 bist_map unfinished "macro_20: the fault run did not finish"
 
+# BIST FAULT RESULTS
+# Each case judges a results table of the fault runs against a fault table.
+# A case folder that lacks one takes the good case's results or the
+# project's fault table.
+bist_faults() {
+  local case=$1
+  local wanted=$2
+  local results=bist_faults/$case/results.csv
+  local faults=bist_faults/$case/faults.txt
+  [ -f "$results" ] || results=bist_faults/good/results.csv
+  [ -f "$faults" ] || faults=../bist/faults.txt
+  expect "bist_faults/$case" "$wanted" python3 $scripts/bist_faults.py --check "$results" --faults "$faults"
+}
+
+bist_faults good PASS
+bist_faults unreported "macro_17 .*BIST_STATUS 0x2, not done with fail"
+bist_faults wrong_table "macro_30 .*BIST_FIRST macro 30 address 1, valid 1, not macro 30 address 2"
+bist_faults unfinished "macro_20 .*the run did not finish"
+bist_faults missing_row "macro_9 .*no row in results.csv"
+
 if [ $failed -eq 0 ]; then
   echo "every case as expected"
 else
