@@ -26,9 +26,10 @@ CONSTRAINTS_OF_ats_template_cost     := ats_template
 CONSTRAINTS_OF_ats_template_products := ats_template
 sdc = constraints/$(or $(CONSTRAINTS_OF_$(1)),$(1)).func.sdc
 CONSTRAINTS := $(wildcard constraints/*)
+constraints_of = $(wildcard constraints/$(1).*) constraints/registers.tcl
 
-# Every layout stage reads the level's settings and the constraints.
-FLOW_COMMON = flow/setup.tcl flow/$*/settings.tcl $(CONSTRAINTS)
+# Every layout stage reads the level's settings and its own constraints.
+FLOW_COMMON = flow/setup.tcl flow/$*/settings.tcl $(call constraints_of,$*)
 
 # TARGETS
 .PHONY: synth-all place-all route-all gds-all views pictures-all
@@ -76,7 +77,7 @@ failed = { tail -n 30 $(1); exit 1; }
 
 # SYNTHESIS
 $(BUILD)/%/synth.hash: FORCE
-	@$(call stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk,$(MACROS) $(BLACKBOXES_$*))
+	@$(call stamp,$(RTL) $(call constraints_of,$(or $(CONSTRAINTS_OF_$*),$*)) tools/synth.tcl tools/flow.mk,$(MACROS) $(BLACKBOXES_$*))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 	@echo "synthesis: $*"

@@ -25,4 +25,4 @@ set_false_path -to [get_ports scan_out*]
 # flops' unconditional SI checks time at the full rate. With scan_en held
 # low no SI pin reaches a register, as the equivalence of the routed
 # netlist to the RTL, with scan_en at 0, shows.
-set_false_path -from [get_pins {u_lane1/scan_out[*]}]
+set_false_path -through [get_pins {u_lane1/scan_out[*]}]
