@@ -2,35 +2,35 @@ name,figure,value
 ats_lane,bench_bist_cycles,3549
 ats_lane,bench_dep16_cycles,318
 ats_lane,bench_dep8_cycles,140
-ats_lane,cell_area_um2,9522.52
+ats_lane,cell_area_um2,9433.04
 ats_lane,core_area_um2,15695.1
 ats_lane,die_area_um2,16241
 ats_lane,excepted_endpoints,816
 ats_lane,exceptions,13
-ats_lane,hold_slack_ns,0.006569
+ats_lane,hold_slack_ns,0.010503
 ats_lane,multicycles,19
 ats_lane,period_ns,0.709
-ats_lane,power_mw,58.4558
-ats_lane,setup_slack_ns,0.006427
+ats_lane,power_mw,58.3765
+ats_lane,setup_slack_ns,0.005189
 ats_lane,synth_cells,58439
 ats_lane,timed_endpoints,75612
-ats_lane,wire_length_um,319634
+ats_lane,wire_length_um,318602
 ats_template,bench_bist_cycles,3549
 ats_template,bench_dep16_cycles,318
 ats_template,bench_dep8_cycles,140
-ats_template,cell_area_um2,17118.4
+ats_template,cell_area_um2,17436.2
 ats_template,core_area_um2,37370.8
 ats_template,die_area_um2,38216.2
 ats_template,excepted_endpoints,2056
 ats_template,exceptions,13
-ats_template,hold_slack_ns,0.004396
+ats_template,hold_slack_ns,0.006351
 ats_template,multicycles,19
 ats_template,period_ns,0.709
-ats_template,power_mw,100.381
-ats_template,setup_slack_ns,-0.00783
+ats_template,power_mw,100.319
+ats_template,setup_slack_ns,0.013591
 ats_template,synth_cells,92712
 ats_template,timed_endpoints,180951
-ats_template,wire_length_um,909762
+ats_template,wire_length_um,910625
 ats_top,bench_bist_cycles,3549
 ats_top,bench_dep16_cycles,318
 ats_top,bench_dep8_cycles,140
