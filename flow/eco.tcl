@@ -12,6 +12,12 @@ set eco_setup_margin 10
 source [file join [file dirname $::env(LAYOUT_HOOKS)] eco_hooks.tcl]
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# A level that frees its hold cells here lets the repair size the delay
+# cells that earlier stages put on a path, both ways.
+if {[info exists eco_free_hold_cells] && $eco_free_hold_cells} {
+  unset_dont_use $hold_cells
+}
 run_hook eco $eco_setup_margin $hold_margin
 filler_placement $filler_cells
 global_connect

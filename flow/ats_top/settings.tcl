@@ -39,6 +39,7 @@ set clock_latency_of       ""           ;# level whose mean latency at SS the ro
 set setup_margin           0
 set hold_margin            6            ;# ps, for flat timing, which reads hold 4 to 6 ps worse inside a partition
 set hold_cells             {HB*xp67_ASAP7_75t_R}
+set eco_free_hold_cells    1            ;# the timing ECO may size the delay cells too
 set repair_slvt           1            ;# 1 lets repair behind the placement take SLVT cells
 set slvt_cap               27           ;# percent of the cells; the limit is 28
 set slvt_swap_slack        25           ;# ps of setup slack that an SLVT cell needs to go back to LVT
