@@ -19,7 +19,7 @@ PASS_CELLS = [
     (re.compile(r'^SDFH'), 'flop', 'SI', 'QN'),
     (re.compile(r'^DLL'), 'latch', 'D', 'Q'),
     (re.compile(r'^(BUF|HB)'), 'buffer', 'A', 'Y'),
-    (re.compile(r'^INV'), 'inverter', 'A', 'Y'),
+    (re.compile(r'^(INV|CKINV)'), 'inverter', 'A', 'Y'),
 ]
 INVERTING = {'flop', 'inverter'}
 

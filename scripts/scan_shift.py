@@ -18,7 +18,7 @@ PASS_CELLS = [
     (re.compile(r'^SDFH'), 'SI', 'QN', True),
     (re.compile(r'^DLL'), 'D', 'Q', False),
     (re.compile(r'^(BUF|HB)'), 'A', 'Y', False),
-    (re.compile(r'^INV'), 'A', 'Y', True),
+    (re.compile(r'^(INV|CKINV)'), 'A', 'Y', True),
 ]
 
 
