@@ -84,6 +84,21 @@ proc scan_out_lockup {bterm} {
   return NULL
 }
 
+proc on_main_clock {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "clk"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -94,6 +109,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # A synchronizer's first stage never ends a chain.
   if {[string match *stage1* [lindex $members end 2]] && $length > 1} {
     set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+
+  # Where the stitching adds the lockup latch, the last flop gives it its
+  # clock, so that flop must run on the main clock: the register port's
+  # flops run on reg_clk outside test mode, and scan_out would change with
+  # reg_clk.
+  if {[scan_out_lockup [$block findBTerm "scan_out\[$chain\]"]] eq "NULL"} {
+    for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
+      set entry [lindex $members $index]
+      if {[on_main_clock [lindex $entry 3]] && ![string match *stage1* [lindex $entry 2]]} {
+        break
+      }
+    }
+    if {$index != [llength $members] - 1} {
+      set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
   }
 
   # At the top the segment comes last: it starts at the scan output of the
