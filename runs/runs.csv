@@ -50,3 +50,5 @@ route_9,ats_lane,final,0.8,0,6.8,1,0,10514,66067,second_signoff.rst
 route_7,ats_template,final,-11.7,-308.7,8.4,24,0,24590,117926,second_signoff.rst
 route_6,ats_top,final,8.5,0,12.6,3,0,,26506,second_signoff.rst
 route_7,ats_top,final,8.9,0,9.4,41,0,107963,25240,second_signoff.rst
+route_10,ats_lane,final,2.0,0,12.8,2,0,10425,65505,closing_signoff.rst
+route_8,ats_template,final,9.0,0,7.3,28,0,24908,121666,closing_signoff.rst
