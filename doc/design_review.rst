@@ -5,8 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements from three angles: ordinary operation; limits, errors and mode
 changes; and budgets. A second reading added R15 to R20. Each row gives
 the failing case in the plan as it stood, its severity, the fix now in the
-specification, and the test or run that covers it. A row whose test has
-not landed yet says so.
+specification, and the test or run that covers it. Changes to the
+architecture after the plan was fixed were reviewed the same way and are
+listed as C rows.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +37,9 @@ not landed yet says so.
        (in z-order it is never directly above), only the left columns
        (3,072 multiply-adds) wait for the write-back, and the inverse row
        pass computes only the edge samples.
-     - first synthesis (cost predictor counted on its own line); the
-       model's order assertion on every generated stream
+     - first synthesis, run ``synth_3`` (the cost predictor on its own
+       row, ``ats_template_cost``); the model's order assertion on every
+       generated stream
        (``tests/test_model.py``); bench run ``workload``
    * - R3
      - Five partition crossings and two macro reads in the loop need 14 to
@@ -46,8 +48,8 @@ not landed yet says so.
      - The residual is launched so that it meets the pairings, each lane
        keeps its first level words in registers, and the loop table lists
        every crossing.
-     - bench run ``workload``; loop breakdown record in ``runs/`` (not
-       written yet)
+     - bench run ``workload``; the run record Loop breakdown of dependent
+       units, with every step and crossing of the loop from simulation
    * - R4
      - A QP or lambda write landing between quantization and dequantization
        of a unit quantizes at one QP and reconstructs at another, and the
@@ -105,14 +107,17 @@ not landed yet says so.
      - Every level's reset passes the same number of register stages, and
        no ready rises before all levels are out of reset.
      - bench runs ``reset`` and ``regreset`` (access in the first cycle
-       after each reset)
+       after each reset); in ``reset``, ``rst_n`` pulses of 1 to 15 cycles,
+       each followed by a descriptor taken at the first edge at which the
+       ports accept
    * - R11
      - If the first synthesis at N = 4 is far over 330,000 cells, the
        sizing rule picks N = 3 and the loop becomes about 450 cycles.
      - minor
      - The throughput goal follows N (1,024/N + 114 below N = 4), and the
        limits are revised with N.
-     - ``goals`` check of every sign-off run
+     - ``goals`` check of the top's sign-off run ``signoff_top_4``
+       (``bench_dep16_cycles`` 318 against 370)
    * - R12
      - At the plan's first areas, a 2:1 top with its own logic at 60%
        leaves 19 um for both strips, one of which holds the keep-out.
@@ -126,16 +131,21 @@ not landed yet says so.
      - minor
      - East-west nets pass through the top regions north and south of the
        template partition with pipeline registers there, and the chains
-       run top, lane 0, lane 2, template, lane 3, lane 1.
-     - top global route and scan chain check (not run yet)
+       run top, lane 0, lane 2, template, lane 3, lane 1 (order changed
+       by C1).
+     - the top's routed layout ``route_8`` (no router violation, no
+       unrouted net); flat timing of every path between
+       levels (``make flat-timing``); chain order, count and balance in the
+       scan shift simulation (``scripts/scan_shift.py``)
    * - R14
      - fakeram inputs need about 50 ps of hold, and a register plus the
        BIST mux give about 30 ps at FF, so hold buffers are needed where the
        plan allowed only the mux.
      - minor
      - One mux level, with buffers and delay cells allowed after it.
-     - SRAM pin rule check (``scripts/check_sram_pins.py``); FF hold at
-       sign-off (not run yet)
+     - SRAM pin rule check (``scripts/check_sram_pins.py``); hold at FF in
+       the whole sign-off runs ``signoff_lane_4``, ``signoff_template_4``
+       and ``signoff_top_4``
    * - R15
      - Each lane has two level banks. With a long ``ec_ready`` stall, unit
        k+2 writes the bank that unit k is still sending, and k's remaining
@@ -196,4 +206,20 @@ not landed yet says so.
        hides it until ``reg_req`` falls, and forwards a new request only
        after the ``clk``-side acknowledge is seen low.
      - bench run ``reset`` (``ACKRESET`` on QP, LAMBDA and a BIST start,
-       resets of 1 to 200 cycles); top unit test of the register port
+       resets of 1 to 200 cycles); the top's unit test of the register
+       port (``tests/unit/top/run.sh``)
+   * - C1
+     - The top's own scan segment stands between ``scan_in[i]`` and lane
+       0, so stitching rewires lane 0's scan inputs after synthesis. The
+       top's netlist then differs from its RTL at a partition's input pins,
+       which sign-off's equivalence cannot match, since it takes only ports
+       as inserted. With those pins differing, 181 of the top's registers
+       also stay undecided in its RTL comparison.
+     - serious
+     - Chain i runs ``scan_in[i]``, lane 0, lane 2, the template partition,
+       lane 3, lane 1, the top's own segment, ``scan_out[i]``. The RTL
+       connects the partitions' links, and stitching rewires only
+       ``scan_out``, which sign-off takes as inserted.
+     - scan shift simulation through all 32 chains of the routed netlists
+       (``scripts/scan_shift.py``) and the top's equivalence in sign-off,
+       on the top's layout ``route_8``
