@@ -14,10 +14,10 @@ hold_register u_bist.bist_en 0
 source [file join [file dirname [info script]] ats_top.common.tcl]
 
 # SCAN
-# The chains shift only in the shift mode, so the scan ports carry nothing
-# here. The links into the partitions' segments need no exception, since
-# their timing views time scan_in only in the shift mode.
-set_false_path -from [get_ports scan_in*]
+# The chains shift only in the shift mode, so the scan outputs carry
+# nothing here. scan_in reaches only lane 0's scan inputs, and the links
+# into the partitions' segments need no exception, since their timing
+# views time scan_in only in the shift mode.
 set_false_path -to [get_ports scan_out*]
 
 # The top's own segment follows lane 1's in every chain, so lane 1's scan
