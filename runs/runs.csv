@@ -52,3 +52,7 @@ route_6,ats_top,final,8.5,0,12.6,3,0,,26506,second_signoff.rst
 route_7,ats_top,final,8.9,0,9.4,41,0,107963,25240,second_signoff.rst
 route_10,ats_lane,final,2.0,0,12.8,2,0,10425,65505,closing_signoff.rst
 route_8,ats_template,final,9.0,0,7.3,28,0,24908,121666,closing_signoff.rst
+route_8,ats_top,final,7.1,0,-24.0,46,0,107997,26261,closing_signoff.rst
+route_8_t1,ats_top,eco,-16.2,-170.5,0.8,,0,,,closing_signoff.rst
+route_8_t2,ats_top,eco,1.1,0,-13.9,,0,,,closing_signoff.rst
+route_8_t3,ats_top,eco,-25.4,-692.5,0.9,,0,,,closing_signoff.rst
