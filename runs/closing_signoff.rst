@@ -1,0 +1,180 @@
+Closing sign-off runs
+=====================
+
+The second whole runs (``second_signoff.rst``) left the template
+partition 7.8 ps short of setup at SS, the top over its drop limit at the
+bumps (2.69% and 2.05% against 2%), the top's equivalence and RTL checks
+open on the partitions' scan inputs, and global route overflow at every
+level. We changed the reset block, the top's scan order, constraints and
+power grid, the placement of port registers and the clock tree, routed
+every level again (4 threads) and ran ``signoff run`` in full on the
+lane, the template partition and the top, in that order, each with
+``--record``.
+
+Changes
+-------
+
+* Template partition, placement: the prediction input registers stood up
+  to 150 um from their pins, towards the store's macros, and 20 of the 24
+  misses spent about 120 ps of the input's 35% on wire. Global placement
+  now holds each register that a data port reaches only through buffers
+  beside its pin, and legalization takes it from there. The lane leaves
+  this off, since its 192 port registers crowded the pin edge and global
+  routing overflowed by 76 tracks.
+* Clock tree: each SRAM's clock buffer was hung beside the nearest leaf,
+  and a net that drives clock gates counted as a leaf, so one 256x128
+  macro was clocked 260 ps before the registers at its pins and the
+  template partition's arrivals spread over 258 ps. Such nets are no
+  longer leaves, and the spread is 37 ps with 8 levels (10 before). Tree
+  buffers within 3 um of a macro take BUFx16f in the template partition,
+  since a BUFx24 at a row end beside a macro, fed by M5 straps on one side
+  only, dropped 1.01% of VDD.
+* Template partition, ECO: the routed partition is repaired once more
+  against a 10 ps setup margin, as the top is. Sign-off read -3.1 ps on six
+  input ports before it, where hold buffers of 77 ps stood ahead of
+  registers at their pins.
+* Reset: a hold count after the ``clk`` synchronizer keeps the pipe in
+  reset for 16 cycles after the synchronized ``rst_n`` rises, so every
+  sampled pulse gives the full sequence, and the interface no longer asks
+  for a 16-cycle reset. The bench pulses ``rst_n`` for 1, 2, 4 and 15
+  cycles while a unit leaves and offers a descriptor and a register read
+  at the first edge the ports accept (the 22nd after the rise).
+* Top, scan: chain i runs ``scan_in[i]``, lane 0, lane 2, the template
+  partition, lane 3, lane 1, the top's own segment, ``scan_out[i]``, so
+  stitching rewires ``scan_out`` only (review table, C1). The link from
+  lane 1 to the top's first flops is timed in shift only, since in func,
+  bist and select ``scan_en`` is held low and the flops' unconditional SI
+  checks read it at -122 ps from the lane's lockup latch. Each chain of
+  the top ends on a flop of the main clock, because chain 31 ended on a
+  register port flop and ``scan_out[31]`` followed ``reg_clk`` in the
+  gate-level runs of the bench.
+* Top, power: the drop analysis draws a partition's current from its M6
+  pins on the partition's centre line, and lane 0's centre lay midway
+  between two 10.8 um VDD straps. Each partition now gets an M7 strap of
+  each net within 1.2 um of its centre, placed by query. The bump columns
+  start over the template partition's centre, which brings every lane's
+  centre to 13 um of a column (19 um before), and the M9 mesh puts a VSS
+  strap under the centre of each VSS pad. An analysis of the floorplan in
+  the sign-off's model went from 2.69% / 2.05% to 1.74% / 1.52% (VDD /
+  VSS) before the layout was built.
+* Make: a level's stages are redone when its own constraints change, not
+  another level's.
+
+Layouts
+-------
+
+Built at 207f3da (the partitions' layouts are byte for byte those of
+60ef145, the top's those of 2ea80c6). Layout timing is the flow's own,
+with both corners loaded.
+
+=====================  =============  ================  =============
+level                  lane           template          top
+=====================  =============  ================  =============
+run                    route_10       route_8           route_8
+setup WNS, SS ps       +2.0           +9.0 (ECO)        +7.1 (ECO)
+hold WNS, FF ps        +12.8          +7.3              -24.0
+overflow (tracks)      2              28                46
+router violations      0              0                 0
+cells                  65,505         121,666           26,261
+SLVT                   11.6%          21.1%             13.5%
+utilization            66.4%          66.7%             75.4%
+=====================  =============  ================  =============
+
+Sign-off
+--------
+
+The lane's whole run (``signoff_lane_4``) and the template partition's
+(``signoff_template_4``) end ``SIGNOFF PASS`` with 28 checks passed and
+frozen, antenna, rebuilt, levels and faults not applicable::
+
+  SIGNOFF PASS ats_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ats_template: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  =============  ================
+figure                      lane           template
+==========================  =============  ================
+setup WNS, SS (every mode)  +5.2 ps        +13.6 ps
+hold WNS, FF                +10.5 ps       +6.4 ps
+static drop VDD / VSS       0.57% / 0.79%  0.90% / 0.59%
+power, TT                   58.4 mW        100.3 mW
+clock insertion, SS         374.2 ps       378.6 ps
+clock skew                  43.7 ps        34.0 ps
+mutants, all / control      93.3% / 85%    96.7% / 100%
+coverage, lines / branches  99.3% / 97.6%  97.6% / 97.1%
+==========================  =============  ================
+
+The two partitions' insertion delays are 4.4 ps apart at SS, within the
+20 ps that the top's crossings allow.
+
+The top's whole run (``signoff_top_4``) ends ``SIGNOFF OPEN`` with its
+slack check open on the pending rows and every other check passed (29,
+among them faults, levels and goals)::
+
+  SIGNOFF OPEN ats_top (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, record
+
+* Setup meets at SS in every mode (+5.2 ps). Hold misses by 23.8 ps at
+  FF, 22.0 ps at TT and 18.6 ps at SS on ``ec_ready``'s paths into the
+  packer, in every mode (83 endpoints at FF). Sign-off reads the same
+  window as the layout: ``ec_ready``'s budget counts from the mean arrival
+  of the top's registers, the 5% derates act on about 610 ps of
+  insertion, and the packer's branch of the tree arrives before the mean
+  at SS and after it at FF. The layout before the last stitching change
+  read -11.1 ps of setup and -5.1 ps of hold on the same paths, so the
+  repair trades one for the other and finds no delay that meets both.
+  We did not find a fix in this round. On the layout before the last
+  stitching change, a skew limit of 15 ps on the top's tree gave the same
+  tree (``route_8_t1``), a hold margin of 3 ps moved the miss to hold
+  (+1.1 ps setup, -13.9 ps hold, ``route_8_t2``), and 50 um between tree
+  buffers took the insertion to 712 ps and setup to -25.4 ps
+  (``route_8_t3``), all in the layout's own timing.
+* The drop at the bumps is 1.74% (VDD) and 1.56% (VSS) against 2%:
+
+  ======  ================================  ===========================================
+  rail    worst point in the second runs    worst point now
+  ======  ================================  ===========================================
+  VDD     lane 0's centre, 18.9 mV (2.69%)  lane 0's centre, 12.2 mV (1.74%)
+  VSS     lane 3's centre, 14.4 mV (2.05%)  register file ``g_res[1]``, 10.9 mV (1.56%)
+  ======  ================================  ===========================================
+
+* Equivalence and RTL comparison pass with the partitions' scan inputs
+  driven as in the RTL; the gate-level runs of the bench pass (24 of 24)
+  now that no chain ends on a register port flop.
+* Power 421.3 mW for the whole design at TT; clock insertion of the top's
+  registers 622.2 ps at SS, skew 68.6 ps.
+* Coverage 99.2% of lines and 98.7% of branches; mutants 97% (control
+  90%).
+
+A first whole run on this layout failed its exceptions check: the false
+path from ``scan_in`` in func, bist and select matched no path, since
+``scan_in`` now reaches only lane 0's scan inputs. The exception went
+(207f3da) and the top was built again from it; its layout came out
+byte for byte the same.
+
+Own checks
+----------
+
+On these layouts:
+
+* Scan shift through all 32 chains of each level and of the whole top
+  (1,784 to 1,790 flops) passes, and the scan map generated from the
+  routed netlists agrees with it.
+* The 37 BIST fault runs pass in the RTL and on the routed netlists
+  (3,549 cycles of March C- against 40,000), and the BIST map agrees with
+  both.
+* Every routed netlist is proved equal to its synthesized netlist (lane
+  2 s, template partition 5 s, top 1 s of proof), and the routed template
+  partition to its RTL (32 s).
+* Flat timing (``flat_timing.rst``): every path between levels meets in
+  every mode (setup +13.2 ps at SS, hold +24.5 ps at FF), and inside the
+  partitions both meet; inside the top hold misses by 20.1 ps at FF on the
+  same ``ec_ready`` paths.
+* Global route overflow stays at every level (2, 28 and 46 tracks); the
+  route check lists it, and the top's hold miss, as open.
+
+What was not run
+----------------
+
+``make signoff`` from a clean clone has not been run, so there is no
+release run yet. The routed lane's direct proof against its RTL was not
+run again; it ended undecided three times earlier today (13 to 22
+minutes).
