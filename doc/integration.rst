@@ -196,14 +196,13 @@ level                  share           VDD    VSS     run
 =====================  ==============  =====  ======  ==============================
 lane                   1%              0.57%  0.79%   ``signoff_lane_4``
 template partition     1%              0.90%  0.59%   ``signoff_template_4``
-top, at its bumps      2%              1.45%  1.54%   drop check, this grid
+top, at its bumps      2%              1.74%  1.56%   ``signoff_top_4``
 =====================  ==============  =====  ======  ==============================
 
-The top's figures come from the sign-off's drop check alone, run on the
-top with this grid before ``signoff_top_4``. Its worst points on both
-rails lie at the input buffers' register files in the west strip. Adding
-the worst drop inside either partition to the top's worst gives at most
-2.35% (VDD) and 2.33% (VSS), within the 3%. At TT on the bench's sustained
+The top's worst point on VDD is lane 0's centre and on VSS the input
+buffers' register files in the west strip. Adding the worst drop inside
+either partition to the top's worst gives at most 2.64% (VDD) and 2.35%
+(VSS), within the 3%. At TT on the bench's sustained
 workload the lane draws 58.4 mW and the template partition 100.3 mW.
 
 Clocks
