@@ -170,6 +170,12 @@ On these layouts:
   same ``ec_ready`` paths.
 * Global route overflow stays at every level (2, 28 and 46 tracks); the
   route check lists it, and the top's hold miss, as open.
+* The hand-off views, timed in a fresh session with only the views and
+  the kit's Liberty (``scripts/check_views.py``), agree with the whole
+  runs within the record tolerance of 14.2 ps in 29 of 30 checks. The top's
+  shift setup reads 605.4 ps there against 635.5 ps at sign-off (-30.1 ps),
+  a miss of the check that we have not explained yet; the views carry the
+  flow's extraction, the sign-off its own.
 
 What was not run
 ----------------
