@@ -388,7 +388,9 @@ fails on a constraint file that sources a file or uses a variable, and
 requires the level's last whole sign-off to have judged the GDS that the
 views hold. It then times each mode of each level from the views alone in
 a fresh session, setup at SS and hold at FF, and fails where the slack
-differs from that sign-off's by more than 2% of the period.
+differs from that sign-off's by more than 2% of the period. On the views
+of the closing layouts 29 of its 30 checks agree; the top's shift setup
+reads 605.4 ps against 635.5 ps at sign-off, which is open.
 
 Timing budgets
 --------------
