@@ -62,12 +62,9 @@ done
 signoff_step mutants_ats_top run signoff/ats_top.toml --only mutants -j "$THREADS" --out build/signoff/ats_top_mutants
 
 # OWN SIMULATIONS
-# The BIST map is generated from the RTL and must match the committed one
-# and what the fault runs read on the register port.
+# BIST fault runs on the RTL (the BIST map that they check is generated
+# from the routed netlists, below).
 step bist_faults 1200 python3 scripts/bist_faults.py --results build/ci/bist_results.csv
-step bist_map 300 bash -c "python3 scripts/bist_map.py --rst build/ci/bist_map.rst && \
-  cmp build/ci/bist_map.rst doc/bist_map.rst && \
-  python3 scripts/bist_map.py --check --rst doc/bist_map.rst --results build/ci/bist_results.csv"
 step fourstate 600 bash scripts/fourstate.sh
 
 # FLOW AT FULL SIZE
@@ -91,6 +88,11 @@ step scan_shift 1800 python3 scripts/scan_shift.py --stage final --measured buil
 step scan_map 300 bash -c "python3 scripts/scan_map.py --rst build/ci/scan_map.rst --csv build/ci/scan_map.csv && \
   python3 scripts/scan_map.py --check --csv build/ci/scan_map.csv --measured build/ci/scan_measured.csv"
 step bist_faults_final 1800 python3 scripts/bist_faults.py --netlist final --results build/ci/bist_results_final.csv
+# The BIST map reads the routed netlists, so it runs after the routes.
+step bist_map 300 bash -c "python3 scripts/bist_map.py --rst build/ci/bist_map.rst && \
+  cmp build/ci/bist_map.rst doc/bist_map.rst && \
+  python3 scripts/bist_map.py --check --rst doc/bist_map.rst --results build/ci/bist_results.csv && \
+  python3 scripts/bist_map.py --check --rst doc/bist_map.rst --results build/ci/bist_results_final.csv"
 
 # The top's sign-off feeds its grid at the bump points that its floorplan
 # writes; the committed copy must be the one that this layout wrote.
