@@ -173,9 +173,21 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
 	@CLOCK_TREE_BUILT=1 $(call layout,$*,eco,$(BUILD)/$*/route.odb)
 	@cat $(BUILD)/$*/eco.rpt
 
+# HOLD ECO
+# The top's entropy coder inputs are mended for hold at the pins of their
+# paths that have setup slack to spare, with delay cells, on the routed
+# database after the timing ECO.
+$(BUILD)/%/hold.hash: $(BUILD)/%/eco.odb FORCE
+	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/hold.tcl)
+
+$(BUILD)/%/hold.odb: $(BUILD)/%/hold.hash
+	@echo "hold eco: $*"
+	@CLOCK_TREE_BUILT=1 $(call layout,$*,hold,$(BUILD)/$*/eco.odb)
+	@cat $(BUILD)/$*/hold.rpt
+
 ROUTED_ats_lane     := route
 ROUTED_ats_template := eco
-ROUTED_ats_top      := eco
+ROUTED_ats_top      := hold
 
 # The routed design with its extracted wires, netlist and constraints.
 $(BUILD)/%/final.hash: $(BUILD)/%/$$(ROUTED_$$*).odb FORCE

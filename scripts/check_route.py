@@ -8,6 +8,8 @@ ROOT = Path(__file__).resolve().parent.parent
 STAGE_LOGS = ["floorplan", "scan_swap", "global_place", "scan_stitch", "detail_place",
               "clock_tree", "global_route", "detail_route", "final"]
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|does nothing)")
+# Stages after the detailed route that some levels take: each routes again.
+ECO_STAGES = ["eco", "hold"]
 SLVT_LIMIT_PCT = 28.0
 
 
@@ -80,15 +82,16 @@ def main():
         route = read_figures(folder / "detail_route.rpt")
     except (OSError, ValueError) as error:
         print(f"detailed route report: {error}")
-    # A level that takes the timing ECO is routed again there, so its
-    # router violations count as well.
-    eco = None
-    if (folder / "eco.rpt").exists():
-        try:
-            eco = read_figures(folder / "eco.rpt")
-        except (OSError, ValueError) as error:
-            print(f"timing ECO report: {error}")
-            route = None
+    # A level that takes the timing or the hold ECO is routed again there,
+    # so their router violations count as well.
+    ecos = {}
+    for stage in ECO_STAGES:
+        if (folder / f"{stage}.rpt").exists():
+            try:
+                ecos[stage] = read_figures(folder / f"{stage}.rpt")
+            except (OSError, ValueError) as error:
+                print(f"{stage} report: {error}")
+                ecos[stage] = None
     overflow = None
     edges = 0
     try:
@@ -106,9 +109,11 @@ def main():
             continue
         unmatched += [f"{log.name}: {line.strip()}" for line in log.read_text(errors="replace").splitlines()
                       if UNMATCHED.search(line)]
-    if (folder / "eco.log").exists():
-        unmatched += [f"eco.log: {line.strip()}" for line in (folder / "eco.log").read_text(errors="replace").splitlines()
-                      if UNMATCHED.search(line)]
+    for stage in ECO_STAGES:
+        log = folder / f"{stage}.log"
+        if log.exists():
+            unmatched += [f"{log.name}: {line.strip()}" for line in log.read_text(errors="replace").splitlines()
+                          if UNMATCHED.search(line)]
     for line in unmatched[:10]:
         print(line)
     judge("unmatched_constraints", None if missing_logs else float(len(unmatched)), lambda v: v == 0,
@@ -120,11 +125,11 @@ def main():
     # LAYOUT
     judge("overflow", overflow, lambda v: v == 0, f"tracks of global route overflow on {edges} gcell edges")
     violations = figure(route, "router_violations")
-    if (folder / "eco.rpt").exists():
-        violations = None if violations is None or figure(eco, "router_violations") is None \
-            else violations + figure(eco, "router_violations")
+    for stage, figures in ecos.items():
+        extra = figure(figures, "router_violations")
+        violations = None if violations is None or extra is None else violations + extra
     judge("router_violations", violations, lambda v: v == 0,
-          "violations left by detailed routing and the timing ECO")
+          "violations left by detailed routing and the ECO stages")
     judge("unrouted_nets", figure(final, "unrouted_nets"), lambda v: v == 0, "signal nets without wires")
     judge("unconnected_supply", figure(final, "unconnected_supply_pins"), lambda v: v == 0,
           "supply pins on no net")

@@ -1,0 +1,304 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+# HOLD ECO
+# The top's input ports from the entropy coder reach the packer's registers
+# through two or three gates, and the packer's leaves take the clock up to
+# 60 ps after the reference register of the port budgets at FF, derates
+# counted. The repair of the earlier stages buffers at the drivers, whose
+# other loads start the long paths of the same registers, and gives up.
+# Each hold path here is mended instead at the input pin on it that has
+# the most setup slack (a side input of the last gate, as a rule), with
+# delay cells that drive that pin alone. An SLVT delay cell costs about
+# 1.9 ps of setup at SS for every ps of hold at FF, derates counted (an
+# RVT one 2.4 ps), so a pin needs that much setup slack and more to take
+# one.
+# Each round: ps of hold slack to reach at every corner, and ps of setup
+# slack that a mended pin keeps. On these paths sign-off read hold 3 ps
+# worse than this stage on average (7 ps at most) and setup 6 ps better
+# (0.3 ps worse at most), from the choice of the registers that the port
+# budgets count from: the last round aims that much further on hold and
+# keeps less setup in hand.
+set rounds         {10.0 10.0  12.0 0.0}
+set added          {}
+set least_gain     11.0   ;# ps of hold at FF that the smallest delay cell gives
+set setup_per_hold 2.0    ;# ps of setup at SS that a delay cell costs for each ps of hold at FF
+set most_cells     6      ;# delay cells for one register input
+set delay_cells    {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+
+# PORT BUDGETS ON EXTRACTED WIRES
+# The constraints were read before any parasitics, so their reference
+# registers were chosen on unloaded clock wires. They are read again with
+# the routed wires in place, as sign-off chooses them.
+read_spef [file rootname $::env(STAGE_INPUT)].spef
+read_constraints
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  puts [format "hold eco: start %s setup %.1f hold %.1f" $scene \
+          [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_dont_use $delay_cells
+
+proc hold_of {pin}  { get_property [lindex $pin 0] slack_min }
+proc setup_of {pin} { get_property [lindex $pin 0] slack_max }
+
+# The input pins of a hold path, as candidates for a delay cell.
+# The clock pins of the registers are never candidates.
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+proc path_inputs {endpoint} {
+  global clock_pins
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"
+        || [dict exists $clock_pins [get_full_name $pin]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# The candidate that can take the most hold, up to what it needs, while it
+# keeps its setup slack: (setup slack - keep) / cost. A pin can take a new
+# delay cell (the smallest at least), or, at the input of a delay cell of
+# this stage, the next size of that cell (about 5 ps more at FF). On near
+# ties the pin nearer the start of the path wins, since it serves more
+# registers. Returns the pin, the action (insert or grow) and the gain.
+set grow_gain 3.0
+set maxed {}
+proc best_pin {endpoint} {
+  global hold_target setup_keep setup_per_hold least_gain grow_gain delay_cells maxed
+  set best {}
+  set best_action {}
+  set best_gain 0.0
+  foreach pin [path_inputs $endpoint] {
+    set need [expr {$hold_target - [hold_of $pin]}]
+    set room [expr {([setup_of $pin] - $setup_keep) / $setup_per_hold}]
+    if {$need <= 0} {
+      continue
+    }
+    set cell [lindex [get_cells -of_objects $pin] 0]
+    set master [get_property $cell ref_name]
+    set size [lsearch -exact $delay_cells $master]
+    if {[string match hold_eco_* [get_full_name $cell]] && $size >= 0} {
+      if {$size + 1 >= [llength $delay_cells] || [dict exists $maxed [get_full_name $cell]]
+          || $room < $grow_gain} {
+        continue
+      }
+      set action grow
+      set gain [expr {min($need, $room, $grow_gain)}]
+    } else {
+      if {$room < $least_gain} {
+        continue
+      }
+      set action insert
+      set gain [expr {min($need, $room)}]
+    }
+    if {$gain > $best_gain + 2.0} {
+      set best $pin
+      set best_action $action
+      set best_gain $gain
+    }
+  }
+  return [list $best $best_action $best_gain]
+}
+
+set count 0
+proc insert_delay {pin cell} {
+  global count inserted touched_nets
+  incr count
+  set old_net [get_full_name [get_nets -of_objects $pin]]
+  set result [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                -buffer_name hold_eco_$count -net_name hold_eco_net_$count]
+  # The new instance comes back as a timing or a database object.
+  if {[catch {get_full_name $result} name] && [catch {$result getName} name]} {
+    set name $result
+  }
+  set buffer [lindex [get_cells $name] 0]
+  lappend inserted $buffer
+  lappend touched_nets $old_net [get_full_name [get_nets -of_objects $pin]]
+  return $buffer
+}
+
+# Mends one endpoint, one hold path at a time: a delay cell before the
+# best pin of its worst path, grown through the delay cells while hold
+# through that pin is short and the pin keeps its setup slack, or the next
+# size of a delay cell already there. The worst path is then found again,
+# since a register input often has several short paths side by side.
+proc grow {buffer pin} {
+  global delay_cells setup_keep maxed inserted touched_nets
+  set size [lsearch -exact $delay_cells [get_property $buffer ref_name]]
+  replace_cell $buffer [lindex $delay_cells [expr {$size + 1}]]
+  if {[setup_of $pin] < $setup_keep} {
+    replace_cell $buffer [lindex $delay_cells $size]
+    dict set maxed [get_full_name $buffer] 1
+    return 0
+  }
+  if {[lsearch -exact [lmap cell $inserted {get_full_name $cell}] [get_full_name $buffer]] < 0} {
+    lappend inserted $buffer
+    foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
+      lappend touched_nets [get_full_name $net]
+    }
+  }
+  return 1
+}
+
+proc mend {endpoint} {
+  global hold_target most_cells delay_cells unmended
+  for {set cells 0} {$cells < $most_cells && [hold_of $endpoint] < $hold_target} {incr cells} {
+    lassign [best_pin $endpoint] pin action gain
+    if {$pin eq ""} {
+      puts [format "  %s: hold %.1f, no pin on its worst path takes a delay cell:%s" \
+              [get_full_name $endpoint] [hold_of $endpoint] \
+              [join [lmap pin [path_inputs $endpoint] {format " %s %.1f/%.1f" [get_full_name $pin] \
+                                                         [hold_of $pin] [setup_of $pin]}] ""]]
+      break
+    }
+    set pin_name [get_full_name $pin]
+    if {$action eq "grow"} {
+      set buffer [lindex [get_cells -of_objects $pin] 0]
+    } else {
+      set buffer [insert_delay $pin [lindex $delay_cells 0]]
+      set pin [lindex [get_pins $pin_name] 0]
+    }
+    while {[hold_of $pin] < $hold_target
+           && [lsearch -exact $delay_cells [get_property $buffer ref_name]] + 1 < [llength $delay_cells]} {
+      if {![grow $buffer $pin]} {
+        break
+      }
+      if {$action eq "grow"} {
+        break
+      }
+    }
+    puts [format "  %s: %s %s before %s, hold %.1f there, %.1f at the register, setup %.1f" \
+            [get_full_name $endpoint] $action [get_property $buffer ref_name] $pin_name \
+            [hold_of $pin] [hold_of $endpoint] [setup_of $pin]]
+  }
+  if {[hold_of $endpoint] < $hold_target} {
+    lappend unmended [list [get_full_name $endpoint] [format %.1f [hold_of $endpoint]]]
+  }
+}
+
+proc mend_all {} {
+  global hold_target inserted unmended
+  set short {}
+  foreach pin [all_registers -data_pins] {
+    set slack [hold_of $pin]
+    if {$slack ne "" && $slack < $hold_target} {
+      lappend short [list $slack $pin]
+    }
+  }
+  puts "hold eco: [llength $short] register inputs under $hold_target ps"
+  foreach item [lsort -real -index 0 $short] {
+    set endpoint [lindex $item 1]
+    if {[hold_of $endpoint] < $hold_target} {
+      mend $endpoint
+    }
+  }
+  puts "hold eco: [llength $inserted] delay cells, [llength $unmended] inputs left short"
+  foreach item $unmended {
+    puts "  left short: $item"
+  }
+}
+
+# PLACEMENT
+# Only the new cells move: every other cell is locked while they are made
+# legal.
+proc place_new {} {
+  global inserted
+  set block [ord::get_db_block]
+  set new_names [lmap buffer $inserted {get_full_name $buffer}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_names} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ROUTING
+# The wires of every net whose pins changed are taken out and routed again.
+# Returns the violations that the router leaves.
+proc route_changes {drc_file} {
+  global touched_nets signal_layers
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $drc_file \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set report [open $drc_file]
+  set found [regexp -all -line {^violation type} [read $report]]
+  close $report
+  return $found
+}
+
+# ROUNDS
+# The first round times the new cells without their wires, and the wires
+# cost setup: its pins keep more setup slack. The second round starts from
+# the routed and extracted first, and mends what is left.
+set violations 0
+set round 0
+foreach {hold_target setup_keep} $rounds {
+  incr round
+  set inserted {}
+  set touched_nets {}
+  set unmended {}
+  set maxed {}
+  global_route -start_incremental -allow_congestion
+  mend_all
+  place_new
+  set violations [expr {$violations + [route_changes $build_dir/hold_drc_$round.rpt]}]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/hold_round_$round.spef
+  read_spef $build_dir/hold_round_$round.spef
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    puts [format "hold eco: round %d %s setup %.1f hold %.1f" $round $scene \
+            [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  lappend added [llength $inserted]
+}
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# REPORT
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/hold.spef
+read_spef $build_dir/hold.spef
+open_report $build_dir/hold.rpt
+put_figure router_violations $violations
+put_figure hold_cells_added [tcl::mathop::+ {*}$added]
+put_figure hold_inputs_left_short [llength $unmended]
+put_slack_figures
+put_clock_figures clk
+put_cell_figures
+close_report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_db  $build_dir/hold.odb
+write_def $build_dir/hold.def
+if {$violations > 0} {
+  error "$violations routing violations are left"
+}
