@@ -184,3 +184,28 @@ What was not run
 release run yet. The routed lane's direct proof against its RTL was not
 run again; it ended undecided three times earlier today (13 to 22
 minutes).
+
+Hold ECO on the top
+-------------------
+
+After the whole runs above, a hold ECO stage was added to the top's flow
+(``flow/hold.tcl``, after the timing ECO, commit 9344c60). On every
+register input short of hold it puts SLVT delay cells (HB1 to HB4) before
+the input pin on the worst hold path that has the most setup slack to
+spare, in two rounds (10 ps then 12 ps of hold aimed at), locks every
+other cell for legalization and routes the changed nets again. Built
+from a clean build folder at 9344c60 (run ``route_9`` in
+``runs/runs.csv``, 4 threads):
+
+* layout: 221 delay cells, 71 register inputs left short of the 12 ps
+  aimed at, no router violation; final timing setup +0.6 ps at SS, hold
+  -2.1 ps at FF in every mode; SLVT 14.2%; 26,452 cells.
+* sign-off, slack check alone (``signoff run signoff/ats_top.toml --only
+  slack``, folder ``top_slack``, 388 s, so no sign-off): setup +5.2 ps
+  (``u_input.res_in_data``, unchanged); hold -2.1 ps at FF in func, bist
+  and select (7 of 10,102 endpoints, 8.8 ps in all) and -1.3 ps in shift
+  (5 endpoints), all ``ec_ready`` into ``u_packer.ec_side``; before the
+  stage -23.8 ps on 83 endpoints.
+* A whole run of the top on this layout was started and stopped unfinished
+  at the end of the working session; the top's figures in the tables above
+  stay those of the layout before the stage.
