@@ -206,6 +206,12 @@ from a clean build folder at 9344c60 (run ``route_9`` in
   and select (7 of 10,102 endpoints, 8.8 ps in all) and -1.3 ps in shift
   (5 endpoints), all ``ec_ready`` into ``u_packer.ec_side``; before the
   stage -23.8 ps on 83 endpoints.
-* A whole run of the top on this layout was started and stopped unfinished
-  at the end of the working session; the top's figures in the tables above
-  stay those of the layout before the stage.
+* Whole run of the top on this layout (``signoff run signoff/ats_top.toml
+  -j 4 --record``, 3,510 s): ``SIGNOFF FAIL ats_top (not signed off): 28
+  passed; failed: levels; open: slack``. Every other check passed,
+  drc, lvs, ir, clocks, gatesim and mutants included. ``levels`` failed
+  because the partitions' own whole runs had been made in a build folder
+  that no longer exists, so no run of their own had judged the rebuilt
+  (byte-identical) partition GDS; they were not run again. The figures
+  that this run wrote to ``runs/signoff.csv`` were not kept, so the top's
+  figures in the tables above stay those of the layout before the stage.
