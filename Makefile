@@ -178,7 +178,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
 # paths that have setup slack to spare, with delay cells, on the routed
 # database after the timing ECO.
 $(BUILD)/%/hold.hash: $(BUILD)/%/eco.odb FORCE
-	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/hold.tcl)
+	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/hold.tcl flow/extract_vias.tcl)
 
 $(BUILD)/%/hold.odb: $(BUILD)/%/hold.hash
 	@echo "hold eco: $*"

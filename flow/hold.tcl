@@ -14,23 +14,66 @@ source $::env(FLOW_DIR)/report.tcl
 # RVT one 2.4 ps), so a pin needs that much setup slack and more to take
 # one.
 # Each round: ps of hold slack to reach at every corner, and ps of setup
-# slack that a mended pin keeps. On these paths sign-off read hold 3 ps
-# worse than this stage on average (7 ps at most) and setup 6 ps better
-# (0.3 ps worse at most), from the choice of the registers that the port
-# budgets count from: the last round aims that much further on hold and
-# keeps less setup in hand.
-set rounds         {10.0 10.0  12.0 0.0}
+# slack that a mended pin keeps. Without via resistance in the wires this
+# stage read these paths' hold 4 ps better than sign-off (+1.9 against
+# -2.1 ps on the worst), from the clock's insertion and the choice of the
+# registers that the port budgets count from; with it, the stage's start
+# reads as sign-off's extraction does. The second round aims past the
+# first, with no setup in hand; the third mends what the second round's
+# wires left short with the finer steps of the ladder and, where the data
+# side has no room, on the clock side (below); the fourth mends what the
+# third's wires left, on the data side.
+set rounds         {10.0 10.0  12.0 0.0  3.0 1.0  3.0 1.0}
 set added          {}
-set least_gain     11.0   ;# ps of hold at FF that the smallest delay cell gives
+set least_gain     10.5   ;# ps of hold at FF that the smallest delay cell gives
 set setup_per_hold 2.0    ;# ps of setup at SS that a delay cell costs for each ps of hold at FF
-set most_cells     6      ;# delay cells for one register input
-set delay_cells    {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set most_cells     10     ;# delay cells, or steps of one, for one register input
+# The delay cells in the order of their delay at FF (0.7 fF, 10 ps slew):
+# each step of the ladder adds 1.5 to 4 ps, where the four sizes of one
+# threshold voltage alone step by about 5 to 7 ps and left inputs a few ps
+# short whose pins had the setup for a finer step. The slower threshold
+# voltages cost more setup for each ps of hold; a step is kept only where
+# the pin keeps its setup slack.
+set delay_cells    {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
+                    HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
+                    HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL
+                    HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
+
+# EXTRACTION WITH VIA RESISTANCE
+# The layout tool's extraction leaves via resistance out (the database's
+# cut layers carry it, and its extraction reads none), so the wires of the
+# earlier stages read the clock's insertion about 10 ps short, and the hold
+# of these paths about 4 ps better than sign-off does. Here every
+# extraction is made by OpenROAD from the layout as DEF, with the kit's via
+# resistances (flow/extract_vias.tcl), and read back as SPEF.
+set extract_lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend extract_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  lappend extract_lefs $platform/lef/$macro.lef
+}
+foreach partition $::env(PARTITIONS) {
+  lappend extract_lefs $build_dir/../$partition/$partition.lef
+}
+proc extract_with_vias {spef} {
+  global build_dir extract_lefs flow_dir
+  write_def $build_dir/hold_extract.def
+  set ::env(EXTRACT_DEF)  $build_dir/hold_extract.def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) $extract_lefs
+  if {[catch {exec openroad -no_init -exit $flow_dir/extract_vias.tcl \
+                 >& $build_dir/hold_extract.log} message]} {
+    error "hold eco: the extraction failed ($message); see $build_dir/hold_extract.log"
+  }
+  read_spef $spef
+}
 
 # PORT BUDGETS ON EXTRACTED WIRES
 # The constraints were read before any parasitics, so their reference
 # registers were chosen on unloaded clock wires. They are read again with
-# the routed wires in place, as sign-off chooses them.
-read_spef [file rootname $::env(STAGE_INPUT)].spef
+# the routed wires in place, vias included, as sign-off chooses them.
+extract_with_vias $build_dir/hold_start.spef
 read_constraints
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   puts [format "hold eco: start %s setup %.1f hold %.1f" $scene \
@@ -68,10 +111,10 @@ proc path_inputs {endpoint} {
 # The candidate that can take the most hold, up to what it needs, while it
 # keeps its setup slack: (setup slack - keep) / cost. A pin can take a new
 # delay cell (the smallest at least), or, at the input of a delay cell of
-# this stage, the next size of that cell (about 5 ps more at FF). On near
+# this stage, the next cell of the ladder (1.5 to 4 ps more at FF). On near
 # ties the pin nearer the start of the path wins, since it serves more
 # registers. Returns the pin, the action (insert or grow) and the gain.
-set grow_gain 3.0
+set grow_gain 1.5
 set maxed {}
 proc best_pin {endpoint} {
   global hold_target setup_keep setup_per_hold least_gain grow_gain delay_cells maxed
@@ -101,7 +144,7 @@ proc best_pin {endpoint} {
       set action insert
       set gain [expr {min($need, $room)}]
     }
-    if {$gain > $best_gain + 2.0} {
+    if {$gain > 0.0 && ($best eq "" || $gain > $best_gain + 2.0)} {
       set best $pin
       set best_action $action
       set best_gain $gain
@@ -150,10 +193,62 @@ proc grow {buffer pin} {
   return 1
 }
 
+# Where no pin of the worst path can take a delay cell, even the smallest
+# costs more setup than any pin has: a gate of the path then takes the
+# next slower threshold voltage of its own cell (SLVT to LVT, LVT to RVT),
+# a step of 1 to 4 ps at FF. The cells of one footprint share their pins,
+# so no wire changes. A swap is kept where the gate's output keeps its
+# setup slack and the register's hold improves; the gates nearest the
+# register are tried first, since they serve the fewest other paths.
+set slower {_SL _L _L _R}
+set swapped {}
+proc slow_down {endpoint} {
+  global slower setup_keep swapped
+  set before [hold_of $endpoint]
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [lindex [get_cells -of_objects $pin] 0]
+    set master [get_property $cell ref_name]
+    if {[string match input* [get_full_name $cell]] || [string match *DFF* $master]
+        || [string match *SDF* $master] || [string match hold_eco_* [get_full_name $cell]]} {
+      continue
+    }
+    set cells [linsert $cells 0 [list $cell $pin $master]]
+  }
+  foreach item $cells {
+    lassign $item cell pin master
+    foreach {from to} $slower {
+      if {[string match *_ASAP7_75t$from $master]} {
+        set new [string range $master 0 end-[string length $from]]$to
+        replace_cell $cell $new
+        if {[setup_of $pin] < $setup_keep || [hold_of $endpoint] < $before + 0.3} {
+          replace_cell $cell $master
+        } else {
+          lappend swapped [get_full_name $cell]
+          puts [format "  %s: slow %s from %s to %s, hold %.1f at the register, setup %.1f at its output" \
+                  [get_full_name $endpoint] [get_full_name $cell] $master $new [hold_of $endpoint] \
+                  [setup_of $pin]]
+          return 1
+        }
+        break
+      }
+    }
+  }
+  return 0
+}
+
 proc mend {endpoint} {
   global hold_target most_cells delay_cells unmended
   for {set cells 0} {$cells < $most_cells && [hold_of $endpoint] < $hold_target} {incr cells} {
     lassign [best_pin $endpoint] pin action gain
+    if {$pin eq "" && [slow_down $endpoint]} {
+      continue
+    }
     if {$pin eq ""} {
       puts [format "  %s: hold %.1f, no pin on its worst path takes a delay cell:%s" \
               [get_full_name $endpoint] [hold_of $endpoint] \
@@ -186,8 +281,80 @@ proc mend {endpoint} {
   }
 }
 
+# CLOCK SIDE
+# The packer's leaves hang on long wires at the east edge, whose delay is
+# the same at every corner, while the mean of the top's registers, from
+# which the port budgets count, is mostly cell delay: their clock comes
+# 64 ps after the mean at FF and 80 ps before it at SS. Where a register
+# input still misses hold once the data side has no pin left, the register
+# takes its clock from its leaf buffer's input net through a delay cell of
+# its own: cell delay in place of the leaf's wire, so the clock comes
+# earlier at FF and no earlier at SS, which mends hold and keeps setup at
+# both the input and the output. Of the candidates, the one that leaves the
+# most slack of the four (hold and setup at D and at the output, against
+# the round's aims) is kept; none is kept that loses the input's setup,
+# the output's, or hold.
+set clock_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R
+                  HB2xp67_ASAP7_75t_R}
+set clock_rounds {3}
+set clocked {}
+unset_dont_use $clock_cells
+proc clock_mend {endpoint} {
+  global clock_cells hold_target setup_keep inserted touched_nets clocked count
+  set register [lindex [get_cells -of_objects $endpoint] 0]
+  set name [get_full_name $register]
+  set clock_pin [lindex [get_pins $name/CLK] 0]
+  set output [lindex [get_pins -of_objects $register -filter "direction == output"] 0]
+  set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+  set leaf_driver [lindex [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] \
+                                                    -filter "direction == output"]] 0]
+  set parent [get_full_name [get_nets -of_objects [get_pins [get_full_name $leaf_driver]/A]]]
+  set base [list [hold_of $endpoint] [setup_of $endpoint] [hold_of $output] [setup_of $output]]
+  incr count
+  set result [insert_buffer -buffer_cell [lindex $clock_cells 0] -load_pins [list $clock_pin] \
+                -buffer_name clock_eco_$count -net_name clock_eco_net_$count]
+  if {[catch {get_full_name $result} cell_name] && [catch {$result getName} cell_name]} {
+    set cell_name $result
+  }
+  disconnect_pin $leaf $cell_name/A
+  connect_pin $parent $cell_name/A
+  set best {}
+  set best_score -1e9
+  foreach master $clock_cells {
+    replace_cell [get_cells $cell_name] $master
+    set hold_d [hold_of $endpoint]
+    set setup_d [setup_of $endpoint]
+    set hold_q [hold_of $output]
+    set setup_q [setup_of $output]
+    set score [expr {min($hold_d - $hold_target, $setup_d - $setup_keep,
+                         $hold_q - $hold_target, $setup_q - $setup_keep)}]
+    puts [format "  %s: clock through %s, D hold %.1f setup %.1f, output hold %.1f setup %.1f" \
+            $name $master $hold_d $setup_d $hold_q $setup_q]
+    if {$hold_d > [lindex $base 0] && $setup_d >= $setup_keep && $setup_q >= $setup_keep
+        && $hold_q >= 0.0 && $score > $best_score} {
+      set best $master
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    disconnect_pin [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+    connect_pin $leaf [get_full_name $clock_pin]
+    delete_instance [get_cells $cell_name]
+    puts [format "  %s: no clock cell mends it (hold %.1f, setup %.1f)" $name {*}[lrange $base 0 1]]
+    return 0
+  }
+  replace_cell [get_cells $cell_name] $best
+  set buffer [lindex [get_cells $cell_name] 0]
+  lappend inserted $buffer
+  lappend clocked $cell_name
+  lappend touched_nets $leaf $parent [get_full_name [get_nets -of_objects $clock_pin]]
+  puts [format "  %s: clock through %s from %s, hold %.1f, setup %.1f" $name $best $parent \
+          [hold_of $endpoint] [setup_of $endpoint]]
+  return 1
+}
+
 proc mend_all {} {
-  global hold_target inserted unmended
+  global hold_target inserted unmended clock_rounds round
   set short {}
   foreach pin [all_registers -data_pins] {
     set slack [hold_of $pin]
@@ -201,6 +368,16 @@ proc mend_all {} {
     if {[hold_of $endpoint] < $hold_target} {
       mend $endpoint
     }
+  }
+  if {$round in $clock_rounds} {
+    set left {}
+    foreach item $unmended {
+      set endpoint [lindex [get_pins [lindex $item 0]] 0]
+      if {[hold_of $endpoint] < 0.0 && ![clock_mend $endpoint]} {
+        lappend left [list [get_full_name $endpoint] [format %.1f [hold_of $endpoint]]]
+      }
+    }
+    set unmended $left
   }
   puts "hold eco: [llength $inserted] delay cells, [llength $unmended] inputs left short"
   foreach item $unmended {
@@ -253,7 +430,7 @@ proc route_changes {drc_file} {
 # ROUNDS
 # The first round times the new cells without their wires, and the wires
 # cost setup: its pins keep more setup slack. The second round starts from
-# the routed and extracted first, and mends what is left.
+# the routed and extracted first, and mends what is left; so does the third.
 set violations 0
 set round 0
 foreach {hold_target setup_keep} $rounds {
@@ -264,11 +441,15 @@ foreach {hold_target setup_keep} $rounds {
   set maxed {}
   global_route -start_incremental -allow_congestion
   mend_all
+  if {[llength $inserted] == 0 && [llength $touched_nets] == 0} {
+    global_route -end_incremental
+    puts "hold eco: round $round changes nothing"
+    lappend added 0
+    continue
+  }
   place_new
   set violations [expr {$violations + [route_changes $build_dir/hold_drc_$round.rpt]}]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/hold_round_$round.spef
-  read_spef $build_dir/hold_round_$round.spef
+  extract_with_vias $build_dir/hold_round_$round.spef
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
     puts [format "hold eco: round %d %s setup %.1f hold %.1f" $round $scene \
             [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
@@ -281,12 +462,12 @@ global_connect
 check_placement -verbose
 
 # REPORT
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/hold.spef
-read_spef $build_dir/hold.spef
+extract_with_vias $build_dir/hold.spef
 open_report $build_dir/hold.rpt
 put_figure router_violations $violations
 put_figure hold_cells_added [tcl::mathop::+ {*}$added]
+put_figure hold_cells_slowed [llength [lsort -unique $swapped]]
+put_figure hold_clock_cells [llength $clocked]
 put_figure hold_inputs_left_short [llength $unmended]
 put_slack_figures
 put_clock_figures clk
