@@ -215,3 +215,51 @@ from a clean build folder at 9344c60 (run ``route_9`` in
   (byte-identical) partition GDS; they were not run again. The figures
   that this run wrote to ``runs/signoff.csv`` were not kept, so the top's
   figures in the tables above stay those of the layout before the stage.
+
+Hold ECO on the top, second version
+-----------------------------------
+
+The first version's own timing read these paths 4 ps better than sign-off
+(+1.9 against -2.1 ps), and its smallest step, an SLVT HB1 cell (about
+11 ps at FF for 20 ps at SS), was too large for the last seven inputs,
+whose pins had 13 to 19 ps of setup. Reading the paths showed why the
+window is so narrow: the reference register of the port budgets is
+clocked at 330 ps at FF and 666 ps at SS, the packer's registers at
+394 ps and 586 ps. The packer's leaves hang on long wires at the east
+edge, whose delay is the same at every corner, where the mean is mostly
+cell delay, so the packer's clock comes 64 ps after the mean at FF and
+80 ps before it at SS. The second version (commit ad7dd93):
+
+* extracts every round in OpenROAD, with each cut layer's resistance
+  from the kit's RC settings (``flow/extract_vias.tcl``); the layout
+  tool's extraction leaves via resistance out. On the first version's
+  layout, OpenROAD's extraction and sign-off's parasitics gave the same
+  slack in one session of the layout tool (setup +5.6 ps, hold -4.8 ps;
+  sign-off's own sessions read +5.2 and -2.1 ps, so the layout tool's
+  timing engine reads these hold paths 2.7 ps worse);
+* steps the delay cells through the three threshold voltages of each size
+  (1.5 to 4 ps a step at FF);
+* lets a gate of a short path take the next slower threshold voltage of
+  its footprint (19 gates);
+* and, where a packer input still misses hold with no room on the data
+  side, gives the register its own clock cell, fed from its leaf
+  buffer's input net: cell delay in place of the leaf's wire, so that the
+  clock comes earlier at FF and not earlier at SS (6 registers: five
+  ``ec_side`` with HB1xp67 RVT, one ``ec_levels`` with HB2xp67 LVT).
+
+Built from the hold stage on at ad7dd93 (run ``route_10`` in
+``runs/runs.csv``, 4 threads; the stages before it are built from the
+same files as ``route_9``, in a build folder rebuilt from empty this
+session, and their sign-off slack check read the same figures):
+
+* layout: 341 delay cells, 19 gates slowed, 6 clock cells, no router
+  violation; SLVT 13.8%; 26,510 cells; utilization 75.43%. The stage's own
+  timing (with via resistance) ends at setup -0.5 ps at SS and hold
+  -0.5 ps at FF. The final report, which extracts without via resistance
+  and chooses the port budgets' reference registers before the wires are
+  read, reads setup -5.1 ps (``ec_levels[13]``, TNS -122.6 ps) and hold
+  +2.1 ps; that row stays open in the route check
+  (``route_ats_top_setup``).
+* sign-off, slack check alone (folder ``top_slack``, 1,008 s): every
+  slack item passes, setup +2.3 ps at SS and hold +1.8 ps at FF; the
+  pending rows of the top's hold were removed.

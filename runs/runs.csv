@@ -57,3 +57,4 @@ route_8_t1,ats_top,eco,-16.2,-170.5,0.8,,0,,,closing_signoff.rst
 route_8_t2,ats_top,eco,1.1,0,-13.9,,0,,,closing_signoff.rst
 route_8_t3,ats_top,eco,-25.4,-692.5,0.9,,0,,,closing_signoff.rst
 route_9,ats_top,hold,0.6,0,-2.1,46,0,108012,26452,closing_signoff.rst
+route_10,ats_top,hold,-5.1,-122.6,2.1,46,0,108015.8,26510,closing_signoff.rst
