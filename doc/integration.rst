@@ -407,22 +407,31 @@ and FF, with 21 ps and 8 ps of uncertainty and 5% OCV.
 Known limits and open items
 ---------------------------
 
-The block is not signed off. The lane's and the template partition's
-whole runs give ``SIGNOFF PASS``, and the top's whole run is open on slack
-alone. The first two items below are listed with their figures in
-``signoff/pending``.
+The lane's and the template partition's whole runs give ``SIGNOFF PASS``.
+The top's whole run on its closing layout had passed every check it had
+finished (slack, ir, clocks, gatesim, mutants and 21 more) and was still
+in drc when these notes were written, so the top is not signed off yet.
+The items below are listed with their figures in ``signoff/pending``.
 
-* The top misses setup at SS by 11.1 ps on 8 endpoints (40.5 ps in all)
-  and hold at FF by 5.1 ps on 62 endpoints (160.6 ps in all), on the paths
-  from ``ec_ready`` into the packer. The port's budget counts from the
-  mean arrival at the top's registers, and the packer's branch of the clock
-  tree arrives before that mean at SS and after it at FF. These paths keep
-  1 to 2 ps of hold at FF while they miss setup, and the repair finds no
-  delay that meets both. The layout's own two-corner timing reads -16.2 ps
-  of setup on the same paths.
+* The ``ec_ready`` input's paths into the packer have a narrow window:
+  the port's budget counts from the mean clock arrival at the top's
+  registers, and the packer's leaves, on long wires at the east edge,
+  are clocked 64 ps after that mean at FF and 80 ps before it at SS. The
+  top's hold ECO stage closes them at sign-off (setup +2.3 ps at SS, hold
+  +1.8 ps at FF), partly by clocking six packer registers through delay
+  cells of their own. An entropy coder that drives ``ec_ready`` later
+  than the budget's minimum of 0 ps after the clock gains hold margin
+  one for one; one that uses more than 355 ps of the period loses setup
+  one for one, with about 2 ps to spare.
+* The layout tool's own timing of those paths, which leaves via
+  resistance out of its extraction, reads setup -5.1 ps in the top's
+  final report and -6.6 ps in the flat timing of the whole design; the
+  hand-off SPEF of the top comes from that extraction, so a flat timing
+  session on the hand-off views reads those paths about 7 ps short of
+  sign-off.
 * Global routing ends over the adjusted capacity at every level, by 2
   tracks on 2 gcell edges in the lane, 28 tracks on 27 edges in the
-  template partition and 69 tracks on 69 edges at the top. Detailed
+  template partition and 46 tracks on 46 edges at the top. Detailed
   routing ends with no violation at every level.
 * The proof of the routed lane against its RTL stays undecided. Each
   routed netlist is proved against its synthesized netlist instead.

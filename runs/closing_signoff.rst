@@ -263,3 +263,21 @@ session, and their sign-off slack check read the same figures):
 * sign-off, slack check alone (folder ``top_slack``, 1,008 s): every
   slack item passes, setup +2.3 ps at SS and hold +1.8 ps at FF; the
   pending rows of the top's hold were removed.
+* Whole runs on this build folder (``signoff run signoff/LEVEL.toml -j 4
+  --record``, one at a time): the lane ``SIGNOFF PASS ats_lane: 28
+  passed`` and the template partition ``SIGNOFF PASS ats_template: 28
+  passed``, each with the figures recorded before (``runs/signoff.csv``
+  unchanged). The top's whole run had passed 26 checks, with 3
+  not applicable (slack, ir, clocks, gatesim, mutants and routing among
+  them; 4,151 s) and was still
+  in drc at the stop; it has no verdict yet.
+* Own checks on the new top: the route check (one open row, the final
+  report's setup), scan shift through all 32 routed chains, the scan map
+  against it (unchanged), the routed top proved equal to its synthesized
+  netlist, the 37 BIST fault runs in the RTL and on the routed netlists,
+  and the BIST map against both: all pass.
+* Flat timing (``flat_timing.rst``), which reads the layout tool's own
+  extraction: every path between levels meets (setup +13.2 ps at SS,
+  hold +24.5 ps at FF); inside the partitions both meet; inside the top
+  setup reads -6.6 ps at SS on 72 ``ec_ready`` endpoints and hold +6.1 ps
+  at FF, against sign-off's +2.3 and +1.8 ps.
