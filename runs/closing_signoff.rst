@@ -267,10 +267,11 @@ session, and their sign-off slack check read the same figures):
   --record``, one at a time): the lane ``SIGNOFF PASS ats_lane: 28
   passed`` and the template partition ``SIGNOFF PASS ats_template: 28
   passed``, each with the figures recorded before (``runs/signoff.csv``
-  unchanged). The top's whole run had passed 26 checks, with 3
-  not applicable (slack, ir, clocks, gatesim, mutants and routing among
-  them; 4,151 s) and was still
-  in drc at the stop; it has no verdict yet.
+  unchanged). The top's whole run (about 6,900 s) ends::
+
+    SIGNOFF PASS ats_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+  with setup +2.3 ps at SS and hold +1.8 ps at FF, power 421.3 mW.
 * Own checks on the new top: the route check (one open row, the final
   report's setup), scan shift through all 32 routed chains, the scan map
   against it (unchanged), the routed top proved equal to its synthesized
