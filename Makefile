@@ -267,11 +267,14 @@ views: $(foreach l,$(LEVELS),$(BUILD)/views/$(l)/$(l).gds $(foreach m,$(VIEW_MOD
 # SIGN-OFF
 # Every level built to GDS from what is committed, then the sign-off of each
 # level in turn (a partition's run must exist before the top's) and the
-# project's own checks on the built design. Not part of CI.
+# project's own checks on the built design. Not part of CI. The sign-off
+# runs come after every build step, one at a time, and its checks (the DRC
+# windows above all) share SIGNOFF_JOBS cores.
+SIGNOFF_JOBS ?= 12
 .PHONY: signoff
 signoff: gds-all views
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || exit 1; \
+	  signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml || exit 1; \
 	  python3 scripts/check_route.py $$level || exit 1; \
 	done
 	@python3 scripts/check_views.py
