@@ -390,7 +390,23 @@ views hold. It then times each mode of each level from the views alone in
 a fresh session, setup at SS and hold at FF, and fails where the slack
 differs from that sign-off's by more than 2% of the period. On the views
 of the closing layouts 29 of its 30 checks agree; the top's shift setup
-reads 605.4 ps against 635.5 ps at sign-off, which is open.
+reads 605.4 ps against 635.8 ps at sign-off, which is open. Its path runs
+from the lockup latch of chain 0 through twelve buffers to
+``scan_out[0]``. Against sign-off's own session the views read the
+latch's clock 11.1 ps earlier and the data path 30.7 ps longer (the
+hand-off SPEF is the layout tool's extraction, not sign-off's), and they
+count the output budget from a register clocked 10.8 ps earlier.
+
+Each port of a view's constraints has a ``-max`` and a ``-min`` delay,
+each with its own ``-reference_pin``: the register nearest the mean clock
+arrival at SS for ``-max`` and at FF for ``-min``, both chosen in the
+layout session that wrote the file. OpenSTA kept one reference pin for a
+port and clock in our sessions, the one read last, which in these files is
+the ``-min`` one, so it counts both budgets from the ``-min`` register
+(seen on ``ec_ready`` and ``scan_out[0]`` of the top). Sign-off chooses one
+register in each corner's session. A timer that keeps both pins reads the
+view's ``-max`` budgets from the other register, which at the top is
+chosen before the wires were read.
 
 Timing budgets
 --------------
