@@ -44,6 +44,18 @@ def instanced_cells(netlist):
     return cells
 
 
+# Keys of signoff/pending: the first word of each line that is not a comment.
+def listed_keys(path):
+    if not path.exists():
+        return set()
+    keys = set()
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            keys.add(words[0])
+    return keys
+
+
 # STAND-ALONE CONSTRAINTS
 # Braced words are names, so they are taken out before the file is searched
 # for what would need a variable, a proc or another file.
@@ -123,10 +135,13 @@ def main():
     parser.add_argument("--views", default=str(ROOT / "build/views"))
     parser.add_argument("--signoff", default=str(ROOT / "build/signoff"))
     parser.add_argument("--out", default=str(ROOT / "build/check_views"))
+    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"),
+                        help="listed keys: a slack that differs is open there, not failed")
     parser.add_argument("--levels", nargs="+", default=LEVELS)
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
+    pending = listed_keys(Path(args.pending))
     views_root = Path(args.views)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -183,14 +198,18 @@ def main():
         here = fresh[f"{side}_slack_ps"]
         there = figures[signoff_name] * 1000
         tolerance = TOLERANCE_OF_PERIOD * figures["period_ns"] * 1000
-        verdict = "PASS" if abs(here - there) <= tolerance else "FAIL"
+        if abs(here - there) <= tolerance:
+            verdict = "PASS"
+        else:
+            verdict = "OPEN" if key in pending else "FAIL"
         results.append((verdict, key, f"{here:.1f} ps here, {there:.1f} ps at sign-off, "
                                       f"{here - there:+.1f} ps of {tolerance:.1f}"))
 
     for verdict, key, detail in results:
         print(f"{verdict:<5} {key}: {detail}")
-    failed = sum(verdict != "PASS" for verdict, _, _ in results)
-    print(f"{len(results) - failed} passed, {failed} failed")
+    failed = sum(verdict == "FAIL" for verdict, _, _ in results)
+    listed = sum(verdict == "OPEN" for verdict, _, _ in results)
+    print(f"{len(results) - failed - listed} passed, {failed} failed, {listed} open (listed in pending)")
     return 1 if failed else 0
 
 

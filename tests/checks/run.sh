@@ -176,13 +176,19 @@ views() {
   cp -r views/views views/signoff "$build"/
   (cd "$build" && eval "$damage")
   expect "views/$case" "$wanted" python3 $scripts/check_views.py --levels ats_lane --jobs 1 \
-    --views "$build/views" --signoff "$build/signoff" --out "$build/out"
+    --views "$build/views" --signoff "$build/signoff" --out "$build/out" --pending "${4:-/dev/null}"
   rm -rf "$build"
 }
 
 views good PASS true
 views wrong_setup "FAIL  views_ats_lane_func_setup: 544.8 ps here, 600.0 ps at sign-off" \
   "sed -i 's/\"setup_slack_func_SS_ns\": 0.544848/\"setup_slack_func_SS_ns\": 0.600000/' signoff/ats_lane/report.json"
+views wrong_setup_listed PASS \
+  "sed -i 's/\"setup_slack_func_SS_ns\": 0.544848/\"setup_slack_func_SS_ns\": 0.600000/' signoff/ats_lane/report.json" \
+  views/pending_func_setup
+views wrong_setup_other_listed "FAIL  views_ats_lane_func_setup: 544.8 ps here, 600.0 ps at sign-off" \
+  "sed -i 's/\"setup_slack_func_SS_ns\": 0.544848/\"setup_slack_func_SS_ns\": 0.600000/' signoff/ats_lane/report.json" \
+  views/pending_shift_setup
 views wrong_hold "FAIL  views_ats_lane_shift_hold: 2.6 ps here, -20.0 ps at sign-off" \
   "sed -i 's/\"hold_slack_shift_FF_ns\": 0.002647/\"hold_slack_shift_FF_ns\": -0.020000/' signoff/ats_lane/report.json"
 views missing_figure "FAIL  views_ats_lane_bist_hold: no hold_slack_bist_FF_ns" \
