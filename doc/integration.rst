@@ -400,10 +400,13 @@ count the output budget from a register clocked 10.8 ps earlier.
 Each port of a view's constraints has a ``-max`` and a ``-min`` delay,
 each with its own ``-reference_pin``: the register nearest the mean clock
 arrival at SS for ``-max`` and at FF for ``-min``, both chosen in the
-layout session that wrote the file. OpenSTA kept one reference pin for a
-port and clock in our sessions, the one read last, which in these files is
-the ``-min`` one, so it counts both budgets from the ``-min`` register
-(seen on ``ec_ready`` and ``scan_out[0]`` of the top). Sign-off chooses one
+layout session that wrote the file. The layout tool's timer keeps both
+(at the top it launches ``ec_ready``'s setup paths from a register clocked
+at 656 ps at SS and its hold paths from one clocked at 322 ps at FF), but
+OpenSTA, as the views check runs it, kept one reference pin for a port and
+clock, the one read last, which in these files is the ``-min`` one, so it
+counted both budgets from the ``-min`` register (seen on ``ec_ready`` and
+``scan_out[0]`` of the top). Sign-off chooses one
 register in each corner's session. A timer that keeps both pins reads the
 view's ``-max`` budgets from the other register, which at the top is
 chosen before the wires were read.
