@@ -6,11 +6,12 @@ which holds four lane partitions (``u_lane0`` to ``u_lane3``, all one
 ``ats_lane`` layout) and one template partition (``u_template``). The chip
 sees only the top's pins, its power pins on M9 and its bump feed points.
 The partitions' views are handed over as well, for flat timing and for
-anyone who opens the top. Everything below is read from the layouts of the
-lane at run ``route_10``, the template partition at ``route_8`` and the top
-at ``route_8`` in the run table (``runs/runs.csv``), and from their whole
-sign-off runs ``signoff_lane_4``, ``signoff_template_4`` and
-``signoff_top_4`` (``runs/signoff.csv``), unless a figure names another run.
+anyone who opens the top. Everything below is read from the layouts of
+release 1.0, the lane at run ``route_10``, the template partition at
+``route_8`` and the top at ``route_10`` in the run table
+(``runs/runs.csv``), and from the whole sign-off runs of the release run
+(``runs/release_1_0.rst``), which built those layouts again from empty,
+unless a figure names another run.
 
 What the ports and registers do is specified in the interface
 specification. The function, floorplan and clocking are in the
@@ -194,9 +195,9 @@ of its Liberty power.
 =====================  ==============  =====  ======  ==============================
 level                  share           VDD    VSS     run
 =====================  ==============  =====  ======  ==============================
-lane                   1%              0.57%  0.79%   ``signoff_lane_4``
-template partition     1%              0.90%  0.59%   ``signoff_template_4``
-top, at its bumps      2%              1.74%  1.56%   ``signoff_top_4``
+lane                   1%              0.57%  0.79%   release 1.0
+template partition     1%              0.90%  0.59%   release 1.0
+top, at its bumps      2%              1.74%  1.56%   release 1.0
 =====================  ==============  =====  ======  ==============================
 
 The top's worst point on VDD is lane 0's centre and on VSS the input
@@ -232,8 +233,9 @@ is a plain AND-OR gate and can clip a clock pulse when ``test_mode``
 changes while either clock runs, so ``test_mode`` is changed only with the
 block quiet and the register port is reset afterwards.
 
-The clock reaches the top's own registers 602 ps after the ``clk`` pin at
-SS, on their mean in the layout and in the Flat timing record. The lane
+The clock reaches the top's own registers 622.4 ps after the ``clk`` pin
+at SS and 355.7 ps at FF on their mean in the top's sign-off run (611.6 ps
+and 346.3 ps on the flops alone in the Flat timing record). The lane
 and the template partition have 374.2 ps and 378.6 ps of insertion delay
 inside them at SS in their sign-off runs, within 20 ps of each other.
 
@@ -452,4 +454,6 @@ in ``signoff/pending`` or in the README.
   routing ends with no violation at every level.
 * The proof of the routed lane against its RTL stays undecided. Each
   routed netlist is proved against its synthesized netlist instead.
-* No release run has been made from a clean clone.
+* The top's shift setup read from the hand-off views is 30.4 ps below its
+  sign-off, beyond the views check's tolerance of 14.2 ps (see Views); the
+  other 29 comparisons agree.

@@ -180,8 +180,8 @@ On these layouts:
 What was not run
 ----------------
 
-``make signoff`` from a clean clone has not been run, so there is no
-release run yet. The routed lane's direct proof against its RTL was not
+``make signoff`` from a clean clone had not been run at that point; it
+has been since, for release 1.0 (``release_1_0.rst``). The routed lane's direct proof against its RTL was not
 run again; it ended undecided three times earlier today (13 to 22
 minutes).
 
