@@ -140,3 +140,25 @@ undecided after 927 s, as in three earlier tries: 20 bits of
 port showing it, and 164 of the RTL's registers have no partner. It
 stays a listed miss; the routed lane is proved against its synthesized
 netlist, which is proved against the RTL.
+
+Layout pictures
+---------------
+
+The pictures in ``doc/images/`` were drawn from the closing build's DEF
+(``make pictures-all``), which is byte for byte the release's:
+
+* ``ats_lane_final.png`` (run ``route_10``): the four 64x64 register
+  files, two stacked on the west edge and two on the east edge with the
+  lane's pins between them; the logic fills the rest, with M5 (vertical)
+  its busiest layer.
+* ``ats_template_final.png`` (run ``route_8``): the four 256x128 macros
+  as two tall pairs in the middle, the narrow row macros beside them at
+  the north and south ends, the column macros on the east edge, the pins
+  on the west and east edges; horizontal wiring crosses between the macro
+  columns, where the listed overflow sits at the macros' ends.
+* ``ats_top_final.png`` (run ``route_10``): lanes 0 and 2 west of the
+  template partition and lanes 1 and 3 east, the input buffers' register
+  files in a column in the west strip with the ``ip_`` pins beside them,
+  the packer in the east strip at the ``ec_`` pins, the top's own logic
+  in the channels north, south and either side of the template partition,
+  and the keep-out in the north-east corner.
