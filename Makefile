@@ -178,7 +178,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
 # paths that have setup slack to spare, with delay cells, on the routed
 # database after the timing ECO.
 $(BUILD)/%/hold.hash: $(BUILD)/%/eco.odb FORCE
-	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/hold.tcl flow/extract_vias.tcl)
+	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/hold.tcl flow/extract.tcl flow/extract_vias.tcl)
 
 $(BUILD)/%/hold.odb: $(BUILD)/%/hold.hash
 	@echo "hold eco: $*"
@@ -191,7 +191,7 @@ ROUTED_ats_top      := hold
 
 # The routed design with its extracted wires, netlist and constraints.
 $(BUILD)/%/final.hash: $(BUILD)/%/$$(ROUTED_$$*).odb FORCE
-	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/final.tcl)
+	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/final.tcl flow/extract.tcl flow/extract_vias.tcl)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.hash
 	@echo "final: $*"

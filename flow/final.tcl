@@ -2,10 +2,19 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 
 # PARASITICS
-# One set of extraction rules serves every corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# One set of extraction rules serves every corner. The wires are extracted
+# with the kit's via resistances (flow/extract.tcl), as sign-off extracts
+# them, and this SPEF is the one that the level's timing views, the
+# hand-off and flat timing read. On the release 1.0 layouts the layout
+# tool's own extraction, without via resistance, read the top's worst
+# setup 7 ps below sign-off's in this report and 9 ps below in flat timing,
+# and the hand-off's shift paths at the top 31 ps slower; with this one the
+# lane and the template partition read sign-off's slack in flat timing
+# within 0.1 ps. The constraints stay as read before the wires: read again
+# here, the layout tool counted the template's output budgets from the
+# register nearest the FF mean at SS too (12 ps short).
+source $flow_dir/extract.tcl
+extract_with_vias final_extract $build_dir/final.spef
 
 # REPORT
 open_report $build_dir/final.rpt

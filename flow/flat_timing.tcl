@@ -63,7 +63,8 @@ set boundary [get_pins [lmap instance $instances {string cat $instance /*}]]
 # PARASITICS
 # Each partition's extracted wires go onto every copy of it. A driver with
 # loads but no wires means a SPEF that belongs to another netlist. Outputs
-# that drive nothing, such as unused carries of adders, have no wires.
+# that drive nothing, such as unused carries of adders, have no wires,
+# nor have input ports that nothing reads.
 foreach instance $instances {
   read_spef -path $instance $build_dir/../[get_property [get_cells $instance] ref_name]/final.spef
 }
@@ -82,6 +83,13 @@ foreach line [split $annotation "\n"] {
   }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
+    # An input port that nothing reads has no wires in OpenROAD's
+    # extraction; any other port without them is a fault.
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      continue
+    }
     lappend bare $name
     continue
   }

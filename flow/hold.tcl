@@ -40,40 +40,16 @@ set delay_cells    {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
                     HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
 
 # EXTRACTION WITH VIA RESISTANCE
-# The layout tool's extraction leaves via resistance out (the database's
-# cut layers carry it, and its extraction reads none), so the wires of the
-# earlier stages read the clock's insertion about 10 ps short, and the hold
-# of these paths about 4 ps better than sign-off does. Here every
-# extraction is made by OpenROAD from the layout as DEF, with the kit's via
-# resistances (flow/extract_vias.tcl), and read back as SPEF.
-set extract_lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  lappend extract_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  lappend extract_lefs $platform/lef/$macro.lef
-}
-foreach partition $::env(PARTITIONS) {
-  lappend extract_lefs $build_dir/../$partition/$partition.lef
-}
-proc extract_with_vias {spef} {
-  global build_dir extract_lefs flow_dir
-  write_def $build_dir/hold_extract.def
-  set ::env(EXTRACT_DEF)  $build_dir/hold_extract.def
-  set ::env(EXTRACT_SPEF) $spef
-  set ::env(EXTRACT_LEFS) $extract_lefs
-  if {[catch {exec openroad -no_init -exit $flow_dir/extract_vias.tcl \
-                 >& $build_dir/hold_extract.log} message]} {
-    error "hold eco: the extraction failed ($message); see $build_dir/hold_extract.log"
-  }
-  read_spef $spef
-}
+# Every extraction of this stage is made with the kit's via resistances
+# (flow/extract.tcl): without them the wires of the earlier stages read the
+# hold of these paths about 4 ps better than sign-off does.
+source $flow_dir/extract.tcl
 
 # PORT BUDGETS ON EXTRACTED WIRES
 # The constraints were read before any parasitics, so their reference
 # registers were chosen on unloaded clock wires. They are read again with
 # the routed wires in place, vias included, as sign-off chooses them.
-extract_with_vias $build_dir/hold_start.spef
+extract_with_vias hold_extract $build_dir/hold_start.spef
 read_constraints
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   puts [format "hold eco: start %s setup %.1f hold %.1f" $scene \
@@ -449,7 +425,7 @@ foreach {hold_target setup_keep} $rounds {
   }
   place_new
   set violations [expr {$violations + [route_changes $build_dir/hold_drc_$round.rpt]}]
-  extract_with_vias $build_dir/hold_round_$round.spef
+  extract_with_vias hold_extract $build_dir/hold_round_$round.spef
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
     puts [format "hold eco: round %d %s setup %.1f hold %.1f" $round $scene \
             [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
@@ -462,7 +438,7 @@ global_connect
 check_placement -verbose
 
 # REPORT
-extract_with_vias $build_dir/hold.spef
+extract_with_vias hold_extract $build_dir/hold.spef
 open_report $build_dir/hold.rpt
 put_figure router_violations $violations
 put_figure hold_cells_added [tcl::mathop::+ {*}$added]

@@ -92,6 +92,8 @@ flat_timing good PASS true
 flat_timing missing_spef "missing file: .*ats_lane/final.spef" "rm ats_lane/final.spef"
 flat_timing partial_spef "drivers without parasitics: 1 whole" \
   "sed -i '/^\*D_NET q_n/,/^\*END/d' ats_template/final.spef"
+flat_timing bare_input "drivers without parasitics: 1 whole" \
+  "sed -i '/^\*D_NET data_in/,/^\*END/d' ats_top/final.spef"
 flat_timing missing_figure "no figure: clock_skew_shift_slow_ps" true \
   FLAT_FIGURES="setup_wns_%_ps clock_skew_%_ps"
 flat_timing missing_inside "no figure: inside_setup_u_lane0_shift_slow_ps" true FLAT_INSIDE="top u_lane0"
