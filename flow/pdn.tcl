@@ -33,9 +33,16 @@ add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch [expr {$m5_pitch /
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 # A level that sets macro_upper_straps gives its macros M6 and M7 straps
-# of their own as well, joined to the M8 mesh.
+# of their own as well, joined to the M8 mesh, a strap of each net every
+# 2.7 um on both layers. Over a register file M6 is the only horizontal
+# layer that signals have, and with its straps every 1.35 um it kept one
+# to three tracks in a 0.57 um gcell: the top's global route overflowed
+# by 44 tracks over the input buffers' column, and by none there with the
+# wider pitch. An OpenROAD drop analysis of both global-route layouts, with
+# the release's instance powers and bumps, put VSS at the register files
+# at 1.72% against 1.56% (an estimate; VDD stayed at 1.74%, at lane 0).
 if {[info exists macro_upper_straps] && $macro_upper_straps} {
-  add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch 1.35 -offset 0.4
+  add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch 2.7 -offset 0.4
   add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch 2.7 -offset 0.7
   add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
