@@ -185,9 +185,19 @@ $(BUILD)/%/hold.odb: $(BUILD)/%/hold.hash
 	@CLOCK_TREE_BUILT=1 $(call layout,$*,hold,$(BUILD)/$*/eco.odb)
 	@cat $(BUILD)/$*/hold.rpt
 
+# THRESHOLD ECO
+# The top's last repair: RVT cells on paths under a setup margin at SS go
+# to LVT where hold allows, on wires extracted as sign-off extracts them.
+$(BUILD)/%/vt.hash: $(BUILD)/%/hold.odb FORCE
+	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/vt_swap.tcl flow/extract.tcl flow/extract_vias.tcl)
+$(BUILD)/%/vt.odb: $(BUILD)/%/vt.hash
+	@echo "threshold eco: $*"
+	@CLOCK_TREE_BUILT=1 $(call layout,$*,vt_swap,$(BUILD)/$*/hold.odb)
+	@cat $(BUILD)/$*/vt.rpt
+
 ROUTED_ats_lane     := route
 ROUTED_ats_template := eco
-ROUTED_ats_top      := hold
+ROUTED_ats_top      := vt
 
 # The routed design with its extracted wires, netlist and constraints.
 $(BUILD)/%/final.hash: $(BUILD)/%/$$(ROUTED_$$*).odb FORCE
