@@ -390,14 +390,12 @@ fails on a constraint file that sources a file or uses a variable, and
 requires the level's last whole sign-off to have judged the GDS that the
 views hold. It then times each mode of each level from the views alone in
 a fresh session, setup at SS and hold at FF, and fails where the slack
-differs from that sign-off's by more than 2% of the period. On the views
-of the closing layouts 29 of its 30 checks agree; the top's shift setup
-reads 605.4 ps against 635.8 ps at sign-off, which is open. Its path runs
-from the lockup latch of chain 0 through twelve buffers to
-``scan_out[0]``. Against sign-off's own session the views read the
-latch's clock 11.1 ps earlier and the data path 30.7 ps longer (the
-hand-off SPEF is the layout tool's extraction, not sign-off's), and they
-count the output budget from a register clocked 10.8 ps earlier.
+differs from that sign-off's by more than 2% of the period. Since commit
+fdd8021 the hand-off SPEF is extracted as sign-off extracts it (OpenROAD,
+with the kit's via resistance); on the rebuilt top all 30 checks agree
+(``runs/routing_and_extraction.rst``). Before, the layout tool's
+extraction, without via resistance, read the top's shift setup 30.4 ps
+below sign-off on chain 0's path to ``scan_out[0]``.
 
 Each port of a view's constraints has a ``-max`` and a ``-min`` delay,
 each with its own ``-reference_pin``: the register nearest the mean clock
@@ -442,18 +440,11 @@ in ``signoff/pending`` or in the README.
   than the budget's minimum of 0 ps after the clock gains hold margin
   one for one; one that uses more than 355 ps of the period loses setup
   one for one, with about 2 ps to spare.
-* The layout tool's own timing of those paths, which leaves via
-  resistance out of its extraction, reads setup -5.1 ps in the top's
-  final report and -6.6 ps in the flat timing of the whole design; the
-  hand-off SPEF of the top comes from that extraction, so a flat timing
-  session on the hand-off views reads those paths about 7 ps short of
-  sign-off.
 * Global routing ends over the adjusted capacity at every level, by 2
   tracks on 2 gcell edges in the lane, 28 tracks on 27 edges in the
-  template partition and 46 tracks on 46 edges at the top. Detailed
-  routing ends with no violation at every level.
+  template partition and 9 tracks on 8 edges at the top (beside the
+  lanes' pin edges). Detailed routing ends with no violation at every
+  level.
 * The proof of the routed lane against its RTL stays undecided. Each
   routed netlist is proved against its synthesized netlist instead.
-* The top's shift setup read from the hand-off views is 30.4 ps below its
-  sign-off, beyond the views check's tolerance of 14.2 ps (see Views); the
-  other 29 comparisons agree.
+

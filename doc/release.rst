@@ -89,3 +89,17 @@ Not in this release
 * Flat timing that meets inside the top: on the layout tool's extraction
   the whole design reads -6.6 ps of setup at SS on 72 ``ec_ready``
   endpoints (Flat timing record), where the top's sign-off reads +2.3 ps.
+
+After the release
+-----------------
+
+Main has moved on from the release commit, and its figures are in the
+README. The final stage now extracts the wires as sign-off does (with
+via resistance), so the partitions' timing views, the hand-off SPEF and
+flat timing read what sign-off reads; the top's register files have M6
+straps at half the density, and a threshold ECO stage ends the top's
+flow. The top was built again on that, and the rows
+``route_ats_top_setup`` and ``views_ats_top_shift_setup`` are gone; the
+partitions' layouts are the release's. The record is
+``runs/routing_and_extraction.rst``. The release itself is unchanged:
+commit 0d89cc7, tag ``v1.0``.

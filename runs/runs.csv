@@ -58,3 +58,19 @@ route_8_t2,ats_top,eco,1.1,0,-13.9,,0,,,closing_signoff.rst
 route_8_t3,ats_top,eco,-25.4,-692.5,0.9,,0,,,closing_signoff.rst
 route_9,ats_top,hold,0.6,0,-2.1,46,0,108012,26452,closing_signoff.rst
 route_10,ats_top,hold,-5.1,-122.6,2.1,46,0,108015.8,26510,closing_signoff.rst
+route_11_t1,ats_lane,global_route,-4.4,-17.4,9,2,,10387.8,65003,routing_and_extraction.rst
+route_11_t1,ats_template,global_route,-8.2,-31.7,8.6,28,,24594.6,117614,routing_and_extraction.rst
+route_11_t1,ats_top,global_route,-7.6,-7.6,-70.9,46,,107980,26057,routing_and_extraction.rst
+route_11_t2,ats_lane,global_route,1.2,0,8.3,1,,10333.7,64395,routing_and_extraction.rst
+route_11_t2,ats_template,global_route,-17.8,-457.5,2.6,33,,24475.4,116505,routing_and_extraction.rst
+route_11_t3,ats_top,global_route,0.1,0,6.9,12,,108099,26322,routing_and_extraction.rst
+route_11_t4,ats_top,global_route,-54.8,-3033.2,7.9,9,,108061,26808,routing_and_extraction.rst
+route_11_t5,ats_top,global_route,-13.3,-378.2,2.9,5,,108136,26731,routing_and_extraction.rst
+route_11_t6,ats_top,global_route,1.5,0,-50.4,78,,108058,26944,routing_and_extraction.rst
+route_11,ats_top,global_route,-33.3,-1538.7,1.3,9,,108038,26605,routing_and_extraction.rst
+route_11,ats_top,route,1.8,0,8.5,,0,108050,26768,routing_and_extraction.rst
+route_11,ats_top,eco,1.9,0,6.2,,0,108053,26790,routing_and_extraction.rst
+route_11,ats_top,hold,-1.1,-1.1,12,,0,108053,26795,routing_and_extraction.rst
+route_11,ats_top,final,3.6,0,7.2,9,0,108053,26795,routing_and_extraction.rst
+route_12,ats_top,vt,6.3,0,7.2,,,108053,26795,routing_and_extraction.rst
+route_12,ats_top,final,6.3,0,7.2,9,0,108053,26795,routing_and_extraction.rst

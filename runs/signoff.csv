@@ -34,17 +34,17 @@ ats_template,wire_length_um,910625
 ats_top,bench_bist_cycles,3549
 ats_top,bench_dep16_cycles,318
 ats_top,bench_dep8_cycles,140
-ats_top,cell_area_um2,3727.51
+ats_top,cell_area_um2,3764.75
 ats_top,core_area_um2,143201
 ats_top,die_area_um2,144941
-ats_top,excepted_endpoints,1964
+ats_top,excepted_endpoints,1820
 ats_top,exceptions,25
-ats_top,hold_slack_ns,0.001825
+ats_top,hold_slack_ns,0.012385
 ats_top,max_delays_ns,5.709
 ats_top,multicycles,19
 ats_top,period_ns,0.709
-ats_top,power_mw,421.269
-ats_top,setup_slack_ns,0.002252
+ats_top,power_mw,421.395
+ats_top,setup_slack_ns,-0.000552
 ats_top,synth_cells,16220
 ats_top,timed_endpoints,45926
-ats_top,wire_length_um,391172
+ats_top,wire_length_um,387875
