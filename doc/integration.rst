@@ -7,11 +7,11 @@ which holds four lane partitions (``u_lane0`` to ``u_lane3``, all one
 sees only the top's pins, its power pins on M9 and its bump feed points.
 The partitions' views are handed over as well, for flat timing and for
 anyone who opens the top. Everything below is read from the layouts of
-release 1.0, the lane at run ``route_10``, the template partition at
-``route_8`` and the top at ``route_10`` in the run table
-(``runs/runs.csv``), and from the whole sign-off runs of the release run
-(``runs/release_1_0.rst``), which built those layouts again from empty,
-unless a figure names another run.
+commit d64d01e, the lane at run ``route_10`` and the template partition
+at ``route_8`` in the run table (``runs/runs.csv``), as in release 1.0,
+and the top at ``route_12`` (``runs/routing_and_extraction.rst``), and
+from the whole sign-off runs of that build, unless a figure names
+another run.
 
 What the ports and registers do is specified in the interface
 specification. The function, floorplan and clocking are in the
@@ -121,7 +121,7 @@ drop onto their M6 pins, and an M8 and M9 mesh of 2 um straps every
 6.25 um per net over the whole die except the keep-out. M8 and M9 carry
 power only. Over each SRAM and register file a grid of extra M5 straps
 every 1.35 um per net is tied to its rails, and the top's register files
-also get extra M6 and M7 straps. The grid is built by the power grid script of the flow
+also get extra M6 and M7 straps every 2.7 um per net. The grid is built by the power grid script of the flow
 and, at the top, by its upper grid and bump scripts.
 
 =====  ==========  ==============  =================  ============================
@@ -195,14 +195,14 @@ of its Liberty power.
 =====================  ==============  =====  ======  ==============================
 level                  share           VDD    VSS     run
 =====================  ==============  =====  ======  ==============================
-lane                   1%              0.57%  0.79%   release 1.0
-template partition     1%              0.90%  0.59%   release 1.0
-top, at its bumps      2%              1.74%  1.56%   release 1.0
+lane                   1%              0.57%  0.79%   route_10
+template partition     1%              0.90%  0.59%   route_8
+top, at its bumps      2%              1.74%  1.84%   route_12
 =====================  ==============  =====  ======  ==============================
 
-The top's worst point on VDD is lane 0's centre and on VSS the input
-buffers' register files in the west strip. Adding the worst drop inside
-either partition to the top's worst gives at most 2.64% (VDD) and 2.35%
+The top's worst point on VDD is lane 0's centre and on VSS a clock
+buffer in the west strip beside the input buffers' register files. Adding the worst drop inside
+either partition to the top's worst gives at most 2.64% (VDD) and 2.63%
 (VSS), within the 3%. At TT on the bench's sustained
 workload the lane draws 58.4 mW and the template partition 100.3 mW.
 
@@ -233,9 +233,8 @@ is a plain AND-OR gate and can clip a clock pulse when ``test_mode``
 changes while either clock runs, so ``test_mode`` is changed only with the
 block quiet and the register port is reset afterwards.
 
-The clock reaches the top's own registers 622.4 ps after the ``clk`` pin
-at SS and 355.7 ps at FF on their mean in the top's sign-off run (611.6 ps
-and 346.3 ps on the flops alone in the Flat timing record). The lane
+The clock reaches the top's own registers 612.3 ps after the ``clk`` pin
+at SS and 345.3 ps at FF on their mean in the top's sign-off run. The lane
 and the template partition have 374.2 ps and 378.6 ps of insertion delay
 inside them at SS in their sign-off runs, within 20 ps of each other.
 
@@ -426,17 +425,18 @@ and FF, with 21 ps and 8 ps of uncertainty and 5% OCV.
 Known limits and open items
 ---------------------------
 
-Every level's whole run gives ``SIGNOFF PASS`` on the closing layouts
-(the top on ``route_10``). The items below are listed with their figures
+Every level's whole run gives ``SIGNOFF PASS`` on the layouts of
+d64d01e (the top on ``route_12``). The items below are listed with their figures
 in ``signoff/pending`` or in the README.
 
 * The ``ec_ready`` input's paths into the packer have a narrow window:
   the port's budget counts from the mean clock arrival at the top's
   registers, and the packer's leaves, on long wires at the east edge,
-  are clocked 64 ps after that mean at FF and 80 ps before it at SS. The
-  top's hold ECO stage closes them at sign-off (setup +2.3 ps at SS, hold
-  +1.8 ps at FF), partly by clocking six packer registers through delay
-  cells of their own. An entropy coder that drives ``ec_ready`` later
+  are clocked apart from that mean (on ``route_10``, 64 ps after it at FF
+  and 80 ps before it at SS). The
+  top's hold ECO and threshold ECO stages close them at sign-off (setup
+  +2.0 ps at SS, hold +12.4 ps at FF), partly by clocking packer
+  registers through delay cells of their own. An entropy coder that drives ``ec_ready`` later
   than the budget's minimum of 0 ps after the clock gains hold margin
   one for one; one that uses more than 355 ps of the period loses setup
   one for one, with about 2 ps to spare.

@@ -170,4 +170,49 @@ at FF. No wire moved, so the stage does not route again.
 Sign-off
 --------
 
-To be filled from the whole run of this build.
+The layouts of commit d64d01e (the lane's ``route_10`` and the template
+partition's ``route_8``, byte for byte as in the release, and the top's
+``route_12``, which is ``route_11`` after the threshold ECO), each level's
+whole run with ``--record``, one at a time:
+
+::
+
+    SIGNOFF PASS ats_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ats_template: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ats_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The lane's and the template partition's figures are the release's
+(setup +5.2 and +13.6 ps at SS, hold +10.5 and +6.4 ps at FF). The top's:
+
+===============================  ==========================================
+figure                           ``route_12`` (release 1.0's ``route_10``)
+===============================  ==========================================
+setup at SS, func/bist/select    +2.0 ps (+2.3)
+setup at SS, shift               +770.5 ps (+635.8)
+hold at FF, every mode           +12.4 ps (+1.9, shift +1.8)
+hold at SS                       +28.6 ps (+28.0)
+drop at the bumps, VDD / VSS     1.74% at lane 0 / 1.84% at a clock buffer
+                                 beside the register files (1.74% / 1.56%)
+power, whole design, TT          421.4 mW (421.3)
+clock insertion SS / TT / FF     612.3 / 442.2 / 345.3 ps (622.4 / 453.0 /
+                                 355.7), skew 52.2 ps (68.6)
+cells own, SLVT, utilization     26,795, 15.6%, 75.5% (26,510, 13.8%, 75.4%)
+coverage lines / branches        99.2% / 98.7%
+mutants all / control            96.7% / 90%
+===============================  ==========================================
+
+Own checks on this build: the route check of every level passes but for
+the three overflow rows; the views check passes all 30 comparisons (the
+top's shift setup 762.0 ps against sign-off's 770.5 ps, func setup 10.2
+against 2.0 ps, hold 8.9 against 12.4 ps); scan shift through all 32
+chains of the routed netlists and the scan map against it pass (chains of
+1,784 to 1,790 flops, the top's own segments 144 to 145); the BIST fault
+run on the routed netlists finds and names a fault on each of the 36
+macros (37 of 37 runs) and the BIST map agrees; flat timing meets in every
+mode at SS and FF (``flat_timing.rst``: worst setup +1.6 ps at the top's
+``ip_res_data[22]``, hold +9.2 ps in the template partition, crossings
++12.6 ps setup and +34.3 ps hold); the routed top is proved equal to its
+synthesized netlist. The BIST run in the RTL and the four-state reset run
+passed on ``route_11``, whose RTL and netlists they share.
+
+Left open: the overflow rows, with the figures above.

@@ -44,7 +44,7 @@ ats_top,max_delays_ns,5.709
 ats_top,multicycles,19
 ats_top,period_ns,0.709
 ats_top,power_mw,421.395
-ats_top,setup_slack_ns,-0.000552
+ats_top,setup_slack_ns,0.001976
 ats_top,synth_cells,16220
 ats_top,timed_endpoints,45926
 ats_top,wire_length_um,387875
