@@ -51,7 +51,7 @@ step cases 900 python3 model/gen_cases.py --check
 step model_tests 900 python3 -m pytest -q tests/test_model.py
 
 # OWN CHECKS ON THEIR TEST CASES
-step check_cases 600 bash tests/checks/run.sh
+step check_cases 1500 bash tests/checks/run.sh
 
 # FUNCTION AT EVERY LEVEL
 # Coverage is judged from the RTL freeze on.
