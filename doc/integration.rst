@@ -444,7 +444,8 @@ in ``signoff/pending`` or in the README.
   tracks on 2 gcell edges in the lane, 28 tracks on 27 edges in the
   template partition and 9 tracks on 8 edges at the top (beside the
   lanes' pin edges). Detailed routing ends with no violation at every
-  level.
+  level. The trials on it are in ``runs/routing_and_extraction.rst`` and
+  ``runs/overflow_trials.rst``.
 * The proof of the routed lane against its RTL stays undecided. Each
   routed netlist is proved against its synthesized netlist instead.
 

@@ -74,3 +74,8 @@ route_11,ats_top,hold,-1.1,-1.1,12,,0,108053,26795,routing_and_extraction.rst
 route_11,ats_top,final,3.6,0,7.2,9,0,108053,26795,routing_and_extraction.rst
 route_12,ats_top,vt,6.3,0,7.2,,,108053,26795,routing_and_extraction.rst
 route_12,ats_top,final,6.3,0,7.2,9,0,108053,26795,routing_and_extraction.rst
+route_13_t1,ats_template,global_route,-9.0,-50.7,3.1,23,,24473.6,116513,overflow_trials.rst
+route_13_t2,ats_template,global_route,-44.7,-2047.9,1.0,47,,24545.9,116890,overflow_trials.rst
+route_13_t3,ats_lane,global_route,0.2,0,8.1,4,,10394.7,65195,overflow_trials.rst
+route_13_t4,ats_lane,global_route,1.8,0,9.1,1,,10415.3,65360,overflow_trials.rst
+route_13_t5,ats_lane,global_route,-2.3,-6.2,9.4,2,,10424.8,64994,overflow_trials.rst
