@@ -126,6 +126,9 @@ def make_residual(rng, size, kind):
 
     if kind == "noise":
         return [[rng.randrange(-1024, 1024) for c in range(size)] for r in range(size)]
+    if kind == "sine":
+        # Rows follow the first DST-VII basis function down the unit.
+        return [[round(600 * math.sin(math.pi * (r + 1) / (2 * size + 1)))] * size for r in range(size)]
 
     noise = rng.choice([1, 2, 4, 8])
     if kind == "flat":
@@ -240,6 +243,7 @@ class Case:
         self.released = 0
         self.drained = True
         self.words = {key: [] for key in FILE_WIDTHS}
+        self.infos = []
 
     # UNITS
     def add(self, units):
@@ -288,6 +292,7 @@ class Case:
             same = (info["use_above"], info["use_left"]) == (other_info["use_above"], other_info["use_left"])
             assert same and other == ec_beats, f"{self.name}: unit {self.made} depends on the outcome of a BIST start"
 
+        self.infos.append(info)
         self.words["desc"].append(desc)
         self.words["res"] += res_beats
         self.words["pred"] += pred_beats
@@ -780,7 +785,15 @@ def edges():
         col = 4 * index
         odd_scale += [Unit(16, 12, 2, col, 0, res="noise"), Unit(16, 12, 2, col + 2, 0, probe=True),
                       Unit(16, 12, 2, col, 2, probe=True), Unit(16, 12, 2, col + 2, 2, res="noise")]
-    case.add(first_row + qp_zero + qp_max + last_column + extremes + odd_scale)
+    # DST-VII rows down an 8x8 and a 16x16 unit without neighbours, each
+    # followed by units with templates above, left and on both sides
+    sine = quad(2, 0, 0, 0, 2, always, res="sine") + quad(2, 0, 2, 0, 2, never, res="sine")
+    sine += quad(2, 0, 0, 2, 4, never, res="sine")
+    sine += [Unit(16, 3, 0, 0, 0, res="sine")] + quad(3, 0, 2, 0, 2, never, res="sine")
+    sine += quad(3, 0, 0, 2, 4, never, res="sine")
+    sine[0].left = False
+    sine[9].left = False
+    case.add(first_row + qp_zero + qp_max + last_column + extremes + odd_scale + sine)
 
     case.units(len(first_row))
     case.drain()
@@ -802,8 +815,16 @@ def edges():
         case.write(ats.REG_QP, qp)
         case.units(4)
         case.drain()
+    case.write(ats.REG_QP, 22)
+    case.units(len(sine))
+    case.drain()
     case.read(ats.REG_UNIT_COUNT)
     case.end()
+
+    # The first sine unit's figures follow from the DST-VII kernel alone.
+    first = case.infos[len(case.plan) - len(sine)]
+    assert first["desc"]["size"] == 8 and not first["use_above"] and not first["use_left"]
+    assert first["J"] == [27328, 22720, 25792, 118848] and first["pair"] == 1, first["J"]
     return case
 
 
@@ -844,7 +865,7 @@ SUMMARY = {
     "bist_fault": "a run that finds a stuck cell in prediction buffer 0, then units",
     "bist_fault_lane": "a run that finds a stuck cell in lane 3's first level bank, then 8x8 units",
     "bist_fault_template": "a run that finds a stuck cell in above row 0's wide macro, then units",
-    "edges": "picture edges, CTU row boundary, extreme samples, QP 0 to 3 and 51, probes",
+    "edges": "picture edges, CTU row boundary, extreme samples, QP 0 to 3 and 51, probes, DST-VII rows",
 }
 
 

@@ -18,7 +18,7 @@ def basis(kind, size, k, n):
         scale = math.sqrt(0.5) if k == 0 else 1.0
         return scale * math.sqrt(2.0 / size) * math.cos(math.pi * (2 * n + 1) * k / (2 * size))
     if kind == 1:
-        return math.sqrt(4.0 / (2 * size + 1)) * math.sin(math.pi * (2 * n + 1) * (k + 1) / (2 * size + 1))
+        return math.sqrt(4.0 / (2 * size + 1)) * math.sin(math.pi * (2 * k + 1) * (n + 1) / (2 * size + 1))
     return math.sqrt(4.0 / (2 * size + 1)) * math.cos(math.pi * (2 * k + 1) * (2 * n + 1) / (4 * size + 2))
 
 

@@ -177,8 +177,8 @@ module ats_template
   logic signed [15:0] row_sample [16];
   logic signed [7:0]  row_coef [4][16];
   logic               cost_request;
-  logic signed [10:0] cost_sample [2][16];
-  logic signed [7:0]  cost_coef [2][16];
+  logic signed [10:0] cost_sample [64];
+  logic signed [7:0]  cost_coef [64];
   logic signed [23:0] product [64];
   logic signed [26:0] sum [8];
 

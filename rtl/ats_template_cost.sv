@@ -26,8 +26,8 @@ module ats_template_cost
   // SHARED MULTIPLIERS
   input  logic                        mul_free,        // no level stream or row pass this cycle
   output logic                        request,
-  output logic signed [10:0]          request_sample [2][16],
-  output logic signed [7:0]           request_coef [2][16],
+  output logic signed [10:0]          request_sample [64],
+  output logic signed [7:0]           request_coef [64],
   input  logic signed [26:0]          sum [8],
 
   // COSTS
@@ -86,7 +86,8 @@ module ats_template_cost
 
   // SEQUENCE
   logic [3:0] k;
-  logic       half;                                     // vectors 0 and 1, then 2 and 3
+  logic [1:0] vector;                                   // 16x16: one vector a pass, 8x8: two
+  logic [1:0] last_vector;
   logic [1:0] step;
   logic [2:0] above_pending;
   logic [2:0] left_pending;
@@ -100,7 +101,8 @@ module ats_template_cost
   logic       run_side;                                 // 0 above, 1 left
   logic       left_done;
 
-  assign last_k    = unit_size ? 4'd15 : 4'd7;
+  assign last_k      = unit_size ? 4'd15 : 4'd7;
+  assign last_vector = unit_size ? 2'd3 : 2'd1;
   assign last_step = unit_size ? 2'd3 : 2'd1;
   assign load_above = above_pending[2];
   assign load_left  = left_pending[2];
@@ -141,14 +143,14 @@ module ats_template_cost
         ABOVE_WAIT: begin
           if (load_above) begin
             state <= ABOVE_RUN;
-            k     <= '0;
-            half  <= 1'b0;
+            k      <= '0;
+            vector <= '0;
           end
         end
         ABOVE_READY: begin
           state <= ABOVE_RUN;
-          k     <= '0;
-          half  <= 1'b0;
+          k      <= '0;
+          vector <= '0;
         end
         ABOVE_RUN: begin
           if (!mul_free) begin
@@ -156,9 +158,9 @@ module ats_template_cost
           end else begin
             k <= k + 4'd1;
             if (k == last_k) begin
-              k    <= '0;
-              half <= 1'b1;
-              if (half) begin
+              k      <= '0;
+              vector <= vector + 2'd1;
+              if (vector == last_vector) begin
                 state <= LEFT_WAIT;
               end
             end
@@ -179,14 +181,14 @@ module ats_template_cost
         LEFT_LOAD: begin
           if (load_left && load_step == last_step) begin
             state <= LEFT_RUN;
-            k     <= '0;
-            half  <= 1'b0;
+            k      <= '0;
+            vector <= '0;
           end
         end
         LEFT_READY: begin
           state <= LEFT_RUN;
-          k     <= '0;
-          half  <= 1'b0;
+          k      <= '0;
+          vector <= '0;
         end
         LEFT_RUN: begin
           if (!mul_free) begin
@@ -194,9 +196,9 @@ module ats_template_cost
           end else begin
             k <= k + 4'd1;
             if (k == last_k) begin
-              k    <= '0;
-              half <= 1'b1;
-              if (half) begin
+              k      <= '0;
+              vector <= vector + 2'd1;
+              if (vector == last_vector) begin
                 state <= DRAIN;
               end
             end
@@ -279,27 +281,28 @@ module ats_template_cost
   end
 
   // REQUESTS
-  // One frequency k a cycle for two vectors on the shared multipliers. DST-VII
-  // row k and DCT-VIII row S-1-k differ only in the sign of odd samples, so
-  // both come from the even and odd sums of the DST-VII products.
-  // Samples beyond an 8x8 unit are zero, so that stale or unknown values
-  // never reach the multipliers.
+  // One frequency k a cycle on the shared multipliers, sums 2t and 2t+1 for
+  // transform t. DCT-VIII row k is DST-VII row k reversed, with the sign of
+  // odd k, so its magnitudes come from the DST-VII row over the reversed
+  // vector. A 16x16 pass takes one vector, split over the two sums. An 8x8
+  // pass takes two vectors, one a sum. Sums 6 and 7 stay zero, as do the
+  // samples beyond an 8x8 unit, so that stale or unknown values never reach
+  // the multipliers.
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int n = 0; n < 16; n++) begin
-        request_sample[s][n] = (unit_size || n < 8) ? operand[2 * half + s][n] : '0;
-      end
-    end
-    for (int n = 0; n < 16; n++) begin
-      if (unit_size) begin
-        request_coef[0][n] = KERNEL16[0][k][n];
-        request_coef[1][n] = KERNEL16[1][k][n];
-      end else if (n < 8) begin
-        request_coef[0][n] = KERNEL8[0][k[2:0]][n];
-        request_coef[1][n] = KERNEL8[1][k[2:0]][n];
+    for (int m = 0; m < 64; m++) begin
+      automatic int t = m / 16;
+      automatic int s = (m / 8) % 2;
+      automatic int j = m % 8;
+      automatic int n = unit_size ? 8 * s + j : j;
+      automatic int r = unit_size ? 15 - n : 7 - j;
+      automatic int v = unit_size ? int'(vector) : 2 * int'(vector[0]) + s;
+      if (t == 3) begin
+        request_sample[m] = '0;
+        request_coef[m]   = '0;
       end else begin
-        request_coef[0][n] = '0;
-        request_coef[1][n] = '0;
+        request_sample[m] = operand[v][t == 2 ? r : n];
+        request_coef[m]   = unit_size ? KERNEL16[t == 0 ? 0 : 1][k][n]
+                                      : KERNEL8[t == 0 ? 0 : 1][k[2:0]][j];
       end
     end
   end
@@ -311,6 +314,7 @@ module ats_template_cost
   logic [3:0] s_first;
   logic [3:0] s_last;
   logic [3:0] s_side;
+  logic [3:0] s_size;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -321,9 +325,10 @@ module ats_template_cost
   end
 
   always_ff @(posedge clk) begin
-    s_first <= {s_first[2:0], (k == 4'd0) && !half};
-    s_last  <= {s_last[2:0], (k == last_k) && half};
+    s_first <= {s_first[2:0], (k == 4'd0) && (vector == 2'd0)};
+    s_last  <= {s_last[2:0], (k == last_k) && (vector == last_vector)};
     s_side  <= {s_side[2:0], run_side};
+    s_size  <= {s_size[2:0], unit_size};
   end
 
   // COEFFICIENTS
@@ -345,10 +350,14 @@ module ats_template_cost
     c_first <= s_first[3];
     c_last  <= s_last[3];
     c_side  <= s_side[3];
-    for (int s = 0; s < 2; s++) begin
-      coef[0][s] <= 23'(sum[4 * s] + sum[4 * s + 1]);
-      coef[1][s] <= 23'(sum[4 * s + 2] + sum[4 * s + 3]);
-      coef[2][s] <= 23'(sum[4 * s + 2] - sum[4 * s + 3]);
+    for (int t = 0; t < 3; t++) begin
+      if (s_size[3]) begin
+        coef[t][0] <= 23'(sum[2 * t] + sum[2 * t + 1]);
+        coef[t][1] <= '0;
+      end else begin
+        coef[t][0] <= 23'(sum[2 * t]);
+        coef[t][1] <= 23'(sum[2 * t + 1]);
+      end
     end
   end
 

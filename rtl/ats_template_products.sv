@@ -17,22 +17,17 @@ module ats_template_products (
   input  logic signed [7:0]  row_coef [4][16],
 
   // TEMPLATE COST
-  // Vector s takes products 32s to 32s+15 for DCT-II over samples 0 to 15,
-  // then 32s+16 to 32s+23 for DST-VII over even samples and 32s+24 to 32s+31
-  // over odd samples.
+  // Product m is sample m times kernel entry m, as the cost predictor lays
+  // them out.
   input  logic               cost_valid,
-  input  logic signed [10:0] cost_sample [2][16],
-  input  logic signed [7:0]  cost_coef [2][16],       // DCT-II, DST-VII
+  input  logic signed [10:0] cost_sample [64],
+  input  logic signed [7:0]  cost_coef [64],
 
   // RESULTS
   // Products three cycles and sums four cycles after the request.
   output logic signed [23:0] product [64],
   output logic signed [26:0] sum [8]                  // products 8g to 8g+7
 );
-
-  function automatic int sine_sample(input int q);
-    return q < 8 ? 2 * q : 2 * (q - 8) + 1;
-  endfunction
 
   // OPERANDS
   logic               operand_clk;
@@ -55,12 +50,9 @@ module ats_template_products (
       end else if (row_valid) begin
         multiplicand[m] <= row_sample[m % 16];
         multiplier[m]   <= row_coef[m / 16][m % 16];
-      end else if (m % 32 < 16) begin
-        multiplicand[m] <= 16'(cost_sample[m / 32][m % 16]);
-        multiplier[m]   <= cost_coef[0][m % 16];
       end else begin
-        multiplicand[m] <= 16'(cost_sample[m / 32][sine_sample(m % 16)]);
-        multiplier[m]   <= cost_coef[1][sine_sample(m % 16)];
+        multiplicand[m] <= 16'(cost_sample[m]);
+        multiplier[m]   <= cost_coef[m];
       end
     end
   end
