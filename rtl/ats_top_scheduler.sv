@@ -249,8 +249,11 @@ module ats_top_scheduler
 
   // RESIDUAL LAUNCH
   // Four beats are read ahead into a small queue after the start. The pairing
-  // then releases them one a cycle, and the queue refills behind them, so
-  // beat 0 reaches the lanes one cycle after cand_valid.
+  // then releases them one every 4/N cycles, the pace of a lane's pass 1, and
+  // the queue refills behind them, so beat 0 reaches the lanes one cycle
+  // after cand_valid.
+  localparam int RES_PACE = 4 / COEFS_PER_CYCLE;
+
   typedef enum logic [1:0] {
     RES_IDLE,
     RES_FILL,
@@ -273,10 +276,28 @@ module ats_top_scheduler
   logic [2:0]                res_pipe_valid;
   logic                      res_s1_valid;
   logic [RES_DATA_W-1:0]     res_s1_data;
+  logic                      res_paced;
+
+  if (RES_PACE == 1) begin : g_every_cycle
+    assign res_paced = 1'b1;
+  end else begin : g_paced
+    logic [1:0] res_wait;
+
+    assign res_paced = res_wait == 2'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        res_wait <= '0;
+      else if (res_pop)
+        res_wait <= 2'(RES_PACE - 1);
+      else if (res_wait != 2'd0)
+        res_wait <= res_wait - 2'd1;
+    end
+  end
 
   assign res_total     = unit_size ? 7'd64 : 7'd16;
   assign res_first_pop = (res_state == RES_FILL) & (res_armed | pair_a_valid) & (queue_count == 3'd4);
-  assign res_pop       = (res_state == RES_LAUNCH) | res_first_pop;
+  assign res_pop       = ((res_state == RES_LAUNCH) & res_paced) | res_first_pop;
   assign res_issue     = (res_state != RES_IDLE) & (res_beat != res_total) & ((res_used != 3'd4) | res_pop);
 
   assign res_read_en   = res_issue;
@@ -313,7 +334,7 @@ module ats_top_scheduler
             res_armed <= 1'b1;
         end
         default: begin
-          if (res_popped == res_total - 7'd1)
+          if (res_pop && res_popped == res_total - 7'd1)
             res_state <= RES_IDLE;
         end
       endcase

@@ -68,7 +68,7 @@ module ats_lane
   logic                  bank;
   int                    beats;
   logic [31:0]           digest;
-  logic                  res_previous;
+  int                    res_since;                // cycles since the last residual beat
   int                    cost_timer;
   logic [LVL_DATA_W-1:0] levels [2][64];
   logic [3:0]            unit_pair;
@@ -79,7 +79,7 @@ module ats_lane
   always @(posedge clk) begin
     if (!reset_n) begin
       expecting    <= 1'b0;
-      res_previous <= 1'b0;
+      res_since    <= 0;
       cost_timer   <= 0;
       cost_valid   <= 1'b0;
     end else begin
@@ -108,12 +108,12 @@ module ats_lane
         digest    <= '0;
       end
 
-      res_previous <= res_valid;
+      res_since <= res_valid ? 1 : res_since + 1;
       if (res_valid) begin
         if (!expecting && !cand_valid)
           $error("%m: residual beat without a pairing");
-        if (use_beats != 0 && !res_previous)
-          $error("%m: residual beats not contiguous");
+        if (use_beats != 0 && res_since != 4 / COEFS_PER_CYCLE)
+          $error("%m: residual beat %0d cycles after the one before, not %0d", res_since, 4 / COEFS_PER_CYCLE);
         levels[use_bank][use_beats] <= levels_of(res_data, use_pair);
         digest <= fold(use_digest, res_data);
         beats  <= use_beats + 1;
