@@ -197,4 +197,26 @@ module ats_lane_pass1
     end
   end
 
+  // RESIDUAL PACE
+  // A row's steps restart at its last beat, so with N below 4 a beat sooner
+  // than SUB cycles after the one before cuts the steps of the row before.
+`ifndef SYNTHESIS
+  if (SUB > 1) begin : g_pace_check
+    logic [1:0] beat_wait;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        beat_wait <= '0;
+      else if (beat_valid)
+        beat_wait <= 2'(SUB - 1);
+      else if (beat_wait != 2'd0)
+        beat_wait <= beat_wait - 2'd1;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> beat_wait == 2'd0)
+      else $error("residual beat %0d cycle(s) after the one before, under the %0d that N = %0d needs",
+                  SUB - int'(beat_wait), SUB, N);
+  end
+`endif
+
 endmodule

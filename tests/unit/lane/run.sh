@@ -95,6 +95,7 @@ fi
 
 # N = 2
 # Two coefficients a cycle, with the residual at one beat every two cycles.
+# Beats one a cycle are too fast for pass 1, and the lane must flag them.
 verilator --binary --timing --assert -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module tb_lane -GN=2 -Mdir "$OUT/obj_n2" -o tb_lane \
   $RTL $MACRO "$CELLS" tests/unit/lane/tb_lane.sv >"$OUT/build_n2.log" 2>&1 \
@@ -105,6 +106,15 @@ if "$OUT/obj_n2/tb_lane" +vectors="$OUT/vectors" +units=72 >"$OUT/function_n2.lo
 else
   tail -n 25 "$OUT/function_n2.log"
   echo "FAIL  function N=2"
+  status=1
+fi
+
+if ! "$OUT/obj_n2/tb_lane" +vectors="$OUT/vectors" +units=4 +beats_every_cycle >"$OUT/fast_n2.log" 2>&1 \
+   && grep -q "residual beat 1 cycle(s) after the one before" "$OUT/fast_n2.log"; then
+  echo "PASS  fast_n2 (failed as it must)"
+else
+  tail -n 10 "$OUT/fast_n2.log"
+  echo "FAIL  fast_n2: residual beats one a cycle at N = 2 went unflagged"
   status=1
 fi
 

@@ -12,6 +12,7 @@ module tb_lane
   localparam int READ_LAT  = 5;
   localparam int MAX_UNITS = 1024;
   localparam int MAX_BEATS = MAX_UNITS * 64;
+  localparam int COST_WAIT = 2000;
 
   // CLOCK AND CYCLE COUNT
   // Inputs change and outputs are sampled at the falling edge. A value set
@@ -208,6 +209,10 @@ module tb_lane
   endtask
 
   // UNIT
+  // Residual beats come one every 4/N cycles, or one a cycle with
+  // +beats_every_cycle.
+  int beat_spacing = 4 / N;
+
   task automatic run_unit(int unit);
     logic [23:0] fields;
     int delay;
@@ -225,19 +230,22 @@ module tb_lane
       @(negedge clk);
       cand_valid <= 1'b0;
     end
-    // With N below 4 a beat may come only every 4/N cycles.
     for (int b = 0; b < beats_of(unit); b++) begin
       res_valid <= 1'b1;
       res_data  <= res_mem[unit_base[unit] + b];
       @(negedge clk);
       cand_valid <= 1'b0;
-      for (int gap = 1; gap < 4 / N; gap++) begin
+      for (int gap = 1; gap < beat_spacing; gap++) begin
         res_valid <= 1'b0;
         @(negedge clk);
       end
     end
     res_valid <= 1'b0;
-    while (cost_expected >= 0) begin
+    for (int t = 0; cost_expected >= 0; t++) begin
+      if (t == COST_WAIT) begin
+        fail($sformatf("unit %0d: no cost_valid within %0d cycles of its last residual beat", unit, COST_WAIT));
+        $fatal(1, "lane testbench failed");
+      end
       @(negedge clk);
     end
   endtask
@@ -364,6 +372,9 @@ module tb_lane
     void'($value$plusargs("expect_stuck_addr=%d", stuck_addr));
     void'($value$plusargs("stuck_value=%d", stuck_value));
     bist_only = $test$plusargs("bist_only");
+    if ($test$plusargs("beats_every_cycle")) begin
+      beat_spacing = 1;
+    end
     first_unit = 0;
     void'($value$plusargs("first_unit=%d", first_unit));
 
