@@ -67,6 +67,12 @@ signoff_step mutants_ats_top run signoff/ats_top.toml --only mutants -j "$THREAD
 step bist_faults 1200 python3 scripts/bist_faults.py --results build/ci/bist_results.csv
 step fourstate 600 bash scripts/fourstate.sh
 
+# Unit benches: the lane at N = 4 and N = 2, the template partition, and
+# the top's testbench on a design built at N = 2.
+step lane_unit 600 bash tests/unit/lane/run.sh
+step template_unit 600 bash tests/unit/template/run.sh
+step top_n2 600 bash tests/unit/top_n2/run.sh
+
 # FLOW AT FULL SIZE
 # The partitions go first, side by side, and the top is built on their
 # routed views.
