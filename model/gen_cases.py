@@ -28,6 +28,7 @@ OP_SINK = 0x0B
 OP_STALL = 0x0C
 OP_PACE = 0x0D
 OP_ACKRESET = 0x0E
+OP_RACEREAD = 0x0F
 OP_END = 0xFF
 
 # SINK MODES
@@ -40,6 +41,11 @@ RACE_DELAYS = list(range(2, 14))
 # STATUS read within 40 cycles of releasing one 16x16 unit into an idle pipe:
 # busy, and the input buffers not empty
 STATUS_FILLING = 0x1
+
+# Clk edges at which a descriptor is offered to an idle pipe, counted from
+# the first clk edge after the reg_clk edge that samples reg_req of a STATUS
+# read
+STATUS_RACE_EDGES = list(range(-4, 6))
 
 # Stuck cell of the bist_fault run: macro 32 (prediction buffer 0), word 30,
 # beyond the 28 beats of a 16x16 unit
@@ -337,6 +343,14 @@ class Case:
         assert other is not None and other & mask == expected & mask, (
             f"{self.name}: register {addr:#x} depends on the outcome of a BIST start")
 
+    def race_read(self, addr, offer_edge, count, first, second):
+        self.make_until(self.released + count)
+        self.released += count
+        self.drained = False
+        self.op(OP_RACEREAD, (addr << 40) | ((offer_edge & 0xFF) << 32) | self.released)
+        self.op(0, first)
+        self.op(0, second)
+
     def drain(self):
         self.drained = True
         self.op(OP_DRAIN)
@@ -571,7 +585,7 @@ def regreset():
 
 def regmap():
     case = Case("regmap", 7)
-    case.add(quad(9, 0, 0, 0, 4, lambda col, row: row == 0)[:10] + quad(9, 0, 0, 4, 4, never)[:2])
+    case.add(quad(9, 0, 0, 0, 4, lambda col, row: row == 0)[:10] + quad(9, 0, 0, 4, 8, never)[:2 + len(STATUS_RACE_EDGES)])
     unmapped = [0x06, 0x07] + OUTSIDE_MAP
 
     # Values after reset
@@ -645,6 +659,12 @@ def regmap():
         case.read(ats.REG_STATUS, STATUS_FILLING)
         case.drain()
         case.read(ats.REG_STATUS)
+
+    # Status read as a descriptor is taken into the idle pipe, one clk cycle apart
+    for offer_edge in STATUS_RACE_EDGES:
+        case.race_read(ats.REG_STATUS, offer_edge, 1, case.model.read(ats.REG_STATUS), STATUS_FILLING)
+        case.drain()
+    case.read(ats.REG_STATUS)
     case.end()
     return case
 
@@ -839,7 +859,7 @@ SUMMARY = {
     "qp_lambda": "QP and LAMBDA written every two units while they flow",
     "reset": "rst_n in mid-traffic and under reg_ack, reads after and inside a reset",
     "regreset": "reg_rst_n at each reg_clk cycle of a QP or LAMBDA write",
-    "regmap": "every register, saturation, hold, unit count clear, status while filling",
+    "regmap": "every register, saturation, hold, unit count clear, status while filling and as a unit is taken",
     "bist": "start refused while busy, a run, units on an empty store, starts racing a unit",
     "bist_fault": "a run that finds a stuck cell in prediction buffer 0, then units",
     "bist_fault_lane": "a run that finds a stuck cell in lane 3's first level bank, then 8x8 units",

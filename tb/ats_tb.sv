@@ -31,6 +31,7 @@ module ats_tb;
   localparam logic [7:0] OP_STALL    = 8'h0C;
   localparam logic [7:0] OP_PACE     = 8'h0D;
   localparam logic [7:0] OP_ACKRESET = 8'h0E;
+  localparam logic [7:0] OP_RACEREAD = 8'h0F;
   localparam logic [7:0] OP_END      = 8'hFF;
 
   // REGISTER MAP
@@ -83,10 +84,13 @@ module ats_tb;
   localparam int BIST_READY_TAIL  = 40;         // clk cycles after a BIST operation until the readies rise
 
   // CLOCKS
-  real  period_ns   = 0.709;
-  real  clk_high_ns = 0.354;
-  logic clk         = 1'b0;
-  logic reg_clk     = 1'b0;
+  localparam realtime REG_HALF_NS = 2.5;
+
+  real     period_ns   = 0.709;
+  real     clk_high_ns = 0.354;
+  logic    clk         = 1'b0;
+  logic    reg_clk     = 1'b0;
+  realtime clk_rise_ns = 0.0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -95,6 +99,7 @@ module ats_tb;
     forever begin
       #(period_ns - clk_high_ns);
       clk = 1'b1;
+      clk_rise_ns = $realtime;
       #(clk_high_ns);
       clk = 1'b0;
     end
@@ -105,9 +110,9 @@ module ats_tb;
     #1.237;
     forever begin
       reg_clk = 1'b1;
-      #2.5;
+      #(REG_HALF_NS);
       reg_clk = 1'b0;
-      #2.5;
+      #(REG_HALF_NS);
     end
   end
 
@@ -451,7 +456,7 @@ module ats_tb;
         OP_BIST:                 bound += longint'(BIST_TIMEOUT);
         OP_REGRESET:             bound += 500;
         OP_ACKRESET:             bound += longint'(op[55:48]) + 3000;
-        OP_WRITE, OP_READ, OP_READMASK: bound += 100;
+        OP_WRITE, OP_READ, OP_READMASK, OP_RACEREAD: bound += 100;
         default: ;
       endcase
       if (op[63:56] == OP_END) begin
@@ -1185,6 +1190,62 @@ module ats_tb;
     end while (reg_ack);
   endtask
 
+  // ip_desc_valid of the first released unit rises at a set clk edge around
+  // the one at which the block first sees reg_req of a read. Edges are
+  // counted from the first clk edge after the reg_clk edge that samples
+  // reg_req, so the offset holds whatever the phase of the two clocks.
+  task automatic op_raceread(input logic [7:0] address, input int offer_edge, input int units,
+                             input logic [31:0] first_value, input logic [31:0] second_value);
+    logic [31:0] value;
+    realtime     sample_ns;
+    realtime     request_ns;
+    int          sample_edge;
+    int          wait_edges;
+
+    if (units > unit_count || units <= released) begin
+      finish_fail($sformatf("RACEREAD releases units up to %0d of %0d, from %0d", units, unit_count, released));
+    end
+    release_start = released;
+    release_reset = reset_state;
+    segment_clean &= !segment_released;
+    segment_released = 1'b1;
+
+    // The last handshake settles first, so that reg_req rises at the next
+    // falling reg_clk edge and is sampled at the rising edge after it.
+    repeat (4) @(negedge reg_clk);
+    @(posedge reg_clk);
+    sample_ns = $realtime + 2.0 * REG_HALF_NS;
+    sample_edge = int'($floor((sample_ns - clk_rise_ns) / period_ns)) + 1;
+    wait_edges = sample_edge + offer_edge - 1;
+    if (wait_edges < 0) begin
+      finish_fail($sformatf("RACEREAD offers a descriptor %0d clk edges before it can", -wait_edges));
+    end
+    fork
+      reg_read(address, value);
+      begin
+        @(posedge reg_req);
+        request_ns = $realtime;
+      end
+      begin
+        if (wait_edges > 0) begin
+          repeat (wait_edges) @(posedge clk);
+          @(negedge clk);
+        end
+        released = units;
+      end
+    join
+    if (request_ns + REG_HALF_NS < sample_ns - 0.001 || request_ns + REG_HALF_NS > sample_ns + 0.001) begin
+      finish_fail("reg_req of RACEREAD did not rise at the falling reg_clk edge before its sampling edge");
+    end
+
+    reads_checked++;
+    $display("read of 0x%02h with a descriptor offered from clk edge %0d: %08h", address, offer_edge, value);
+    if (value != first_value && value != second_value) begin
+      report($sformatf("read of 0x%02h with a descriptor offered from clk edge %0d: expected %08h or %08h, got %08h",
+                       address, offer_edge, first_value, second_value, value));
+    end
+  endtask
+
   task automatic op_stall(input int length);
     int unsigned start;
     int          completed;
@@ -1296,6 +1357,11 @@ module ats_tb;
         end
         OP_PACE: begin
           op_pace(int'(op[47:32]), int'(op[31:16]), op[0]);
+        end
+        OP_RACEREAD: begin
+          op_raceread(op[47:40], int'($signed(op[39:32])), int'(op[15:0]),
+                      ops_mem[pc + 1][31:0], ops_mem[pc + 2][31:0]);
+          pc += 2;
         end
         OP_END: begin
           op_drain();
