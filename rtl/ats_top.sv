@@ -105,6 +105,17 @@ module ats_top
   logic [7:0]             bist_first_addr;
   logic [31:0]            bist_cycles;
   logic [1:0]             ctx_valid;
+  logic                   status_empty;
+
+  // Empty is registered as the scheduler registers busy from the same
+  // contexts, so that a STATUS read never pairs a taken descriptor with the
+  // busy bit of the cycle before it.
+  always_ff @(posedge clk) begin
+    if (!top_rst_n)
+      status_empty <= 1'b1;
+    else
+      status_empty <= ~|ctx_valid;
+  end
 
   ats_top_reg_back u_reg_back (
     .clk              (clk),
@@ -121,7 +132,7 @@ module ats_top
     .cfg_lambda       (cfg_lambda),
     .unit_done        (unit_done),
     .status_busy      (status_busy),
-    .status_empty     (~|ctx_valid),
+    .status_empty     (status_empty),
     .bist_start       (bist_start),
     .bist_running     (bist_running),
     .bist_done        (bist_done),
