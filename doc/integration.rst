@@ -222,9 +222,11 @@ request, acknowledge and out-of-reset level cross between them, each
 through a two-stage synchronizer, while address, write data and read data
 are held by the handshake. The chip may therefore run ``reg_clk`` from any
 source of at most 200 MHz with no phase relation to ``clk``, as long as
-``clk`` is no slower than ``reg_clk``. The register port waits six
-``reg_clk`` cycles after its reset for an acknowledge still in flight, and
-that wait is sized for such a ``clk``.
+``clk`` is no slower than ``reg_clk``. A ``reg_clk`` with less than one
+edge in 12 ns (below about 83 MHz) can miss a short pipe reset of 17
+``clk`` cycles, and ``reg_ack`` then does not fall. The register port
+waits six ``reg_clk`` cycles after its reset for an acknowledge still in
+flight, and that wait is sized for such a ``clk``.
 
 In ``test_mode`` the register port registers take ``clk`` in place of
 ``reg_clk`` through a test clock mux (``ats_clock_mux``), so that all
@@ -249,8 +251,10 @@ through the same number of registers, so all levels leave reset on the
 same edge.
 
 * ``rst_n`` alone drops the units in flight, clears the input buffers and
-  all registers, and marks the template store empty. All readies and
-  ``reg_ack`` stay low until the pipe is out of reset. The streams carry no
+  all registers, and marks the template store empty. Every ready and
+  ``ec_valid`` stays low until the pipe is out of reset, and ``reg_ack``
+  follows the pipe reset two to three ``reg_clk`` cycles late, as the
+  interface specification gives in section Ports. The streams carry no
   framing, so the intra predictor and the entropy coder restart with the
   reset at a unit boundary.
 * ``reg_rst_n`` alone leaves the ``clk`` side and its registers as they

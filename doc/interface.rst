@@ -55,14 +55,19 @@ reset sequence, however short the pulse. A pulse that covers one full
 ``clk`` period plus the setup and hold time of a flop is always sampled,
 and a shorter one gives either the whole sequence or none. Edges below are
 rising edges of ``clk``, counted from the first one at which ``rst_n`` is
-sampled low or high. Either count can be one edge later where the
+sampled low or high. Any count below can be one edge later where a
 synchronizer's first flop resolves late.
 
 * Transfers at the 5th edge after ``rst_n`` falls and before it still
   belong to the traffic before the reset.
 * From the 6th edge after the fall to the 21st edge after ``rst_n`` rises,
-  every ready and ``ec_valid`` are low. The pipe is then in reset for at
-  least 17 cycles, so the ``reg_clk`` side always sees it.
+  every ready and ``ec_valid`` are low. The pipe enters reset at the 5th
+  edge after the fall and leaves it at the 21st after the rise, at least
+  17 cycles later.
+* ``reg_ack`` is low from the 4th ``reg_clk`` edge after the pipe enters
+  reset to the 3rd after it leaves it. An access performed before the
+  reset can be acknowledged inside it, and a pipe reset that no
+  ``reg_clk`` edge samples leaves ``reg_ack`` as it is.
 * At the 22nd edge after ``rst_n`` rises the ports accept again. A
   descriptor offered then is taken at that edge as the first unit after the
   reset, and a register access raised then is served as usual.
@@ -279,18 +284,20 @@ reg_req high while reg_rst_n is low        reg_ack stays low. The access is perf
 rst_n alone                                Every unit in flight is dropped, the input
                                            buffers and all registers are cleared and
                                            the template store is marked empty. Every
-                                           ready, ec_valid and reg_ack is low while the
-                                           pipe is in reset, with the timing given
-                                           under Ports. The sources and the entropy
-                                           coder restart at a unit boundary with the
-                                           reset. A later unit whose
-                                           descriptor marks a neighbour available but
-                                           whose neighbour has not been written back
-                                           since the reset treats it as unavailable.
+                                           ready and ec_valid is low while the pipe is
+                                           in reset, and reg_ack follows on reg_clk,
+                                           with the timing given under Ports. The
+                                           sources and the entropy coder restart at a
+                                           unit boundary with the reset. A later unit
+                                           whose descriptor marks a neighbour
+                                           available but whose neighbour has not been
+                                           written back since the reset treats it as
+                                           unavailable.
 rst_n while reg_ack is high                The access has completed and is not
-                                           repeated. reg_ack is low while the pipe is
-                                           in reset and rises again after it if
-                                           reg_req is still high, until reg_req falls.
+                                           repeated. reg_ack is low on the reg_clk
+                                           edges given under Ports and then high again
+                                           if reg_req is still high, until reg_req
+                                           falls.
 rst_n during an access not yet taken       The access waits and is performed once the
                                            pipe is out of reset.
 reg_rst_n alone                            The clk side is untouched. An access the clk
