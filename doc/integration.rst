@@ -258,9 +258,11 @@ same edge.
   framing, so the intra predictor and the entropy coder restart with the
   reset at a unit boundary.
 * ``reg_rst_n`` alone leaves the ``clk`` side and its registers as they
-  are. An access that the ``clk`` side had already taken completes there
-  without ``reg_ack``, and any other is dropped. The requester restarts
-  with the reset.
+  are. An access that the ``clk`` side had already taken completes there,
+  and any other is dropped. The requester restarts with the reset and
+  waits the ``reg_clk`` edges that the interface specification gives
+  before a new request, because ``reg_ack`` can still acknowledge the
+  access before the reset.
 
 Any low pulse on ``rst_n`` that the synchronizer samples gives the full
 reset sequence, so the reset has no minimum width. The ports accept again

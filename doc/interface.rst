@@ -278,9 +278,11 @@ Descriptor offered as a reset ends         It waits while the readies are low an
                                            ip_desc_ready is high, when every level is
                                            out of reset. It is the first unit after the
                                            reset.
-reg_req high while reg_rst_n is low        reg_ack stays low. The access is performed
-                                           once after reg_rst_n rises, and reg_ack then
-                                           rises as usual.
+reg_req high while reg_rst_n is low        reg_ack is low from the edge given under
+                                           reg_rst_n alone. The access is performed
+                                           once after reg_rst_n rises, also where it
+                                           was performed before the reset, and reg_ack
+                                           then rises as usual.
 rst_n alone                                Every unit in flight is dropped, the input
                                            buffers and all registers are cleared and
                                            the template store is marked empty. Every
@@ -301,11 +303,17 @@ rst_n while reg_ack is high                The access has completed and is not
 rst_n during an access not yet taken       The access waits and is performed once the
                                            pipe is out of reset.
 reg_rst_n alone                            The clk side is untouched. An access the clk
-                                           side had already taken completes there
-                                           without reg_ack; any other is dropped. A
-                                           written register then holds either its old
-                                           or its new value, never a mix. The requester
-                                           restarts with reg_rst_n.
+                                           side had already taken completes there, and
+                                           any other is dropped. A written register
+                                           then holds either its old or its new value,
+                                           never a mix. An acknowledge up to the 3rd
+                                           reg_clk edge after reg_rst_n falls belongs
+                                           to the access before the reset, and reg_ack
+                                           is low from the 4th, counted as under
+                                           Ports. A requester that restarts with
+                                           reg_rst_n lowers reg_req when reg_rst_n
+                                           falls and raises a new request no earlier
+                                           than the 5th edge.
 Access in the first cycle after a reset    Served as usual.
 =========================================  ============================================
 
