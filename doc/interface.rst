@@ -112,8 +112,8 @@ bits    field
 ======  ==========================================================
 
 A 16x16 unit has x and y even. Units arrive in z-order within each CTU and
-CTUs in raster order, so the unit just before a unit is never directly
-above it.
+CTUs in raster order. The unit just before a unit never shares a column
+with it, also where units are left out.
 
 Side information, the same on every beat of a unit except the flags:
 
