@@ -159,7 +159,8 @@ reset.
 Register map
 ~~~~~~~~~~~~
 
-Addresses not listed read 0 and ignore writes.
+Addresses not listed read 0 and ignore writes. Bits not listed in a
+register read 0, and BIST_CONTROL reads 0.
 
 =======  ===============  ====  ===========  ==============================================
 address  name             type  reset        fields
