@@ -313,7 +313,9 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 # The whole design timed flat from the routed levels as they stand, with
 # each partition's netlist and parasitics under every copy of it. One
 # session for each mode and corner. The levels are read, never rebuilt
-# here, so a level that is not routed yet fails the run.
+# here, so a level that is not routed yet fails the run. Negative setup or
+# hold slack in any session fails it too, unless FLAT_PENDING lists the
+# miss with its figure.
 FLAT_CONSTRAINTS := constraints/ats_top
 FLAT_MODES       := func bist select shift
 FLAT_CORNERS     := slow fast
@@ -321,6 +323,7 @@ FLAT_SESSIONS    := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$
 FLAT_COPIES      := u_lane0 u_lane1 u_lane2 u_lane3 u_template
 FLAT_LEVELS      := top $(FLAT_COPIES)
 FLAT_INSIDE      := $(FLAT_LEVELS)
+FLAT_PENDING     := signoff/pending
 
 # Figures of every session, of every level (@) in it, of every partition
 # copy and of the paths inside each level.
@@ -349,6 +352,7 @@ flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
 	done; [ $$missing -eq 0 ]
 	@mv $(BUILD)/flat/flat_timing.new $(BUILD)/flat/flat_timing.rpt
 	@cat $(BUILD)/flat/flat_timing.rpt
+	@python3 scripts/flat_summary.py --check --flat $(BUILD)/flat --sessions $(FLAT_SESSIONS) --pending $(FLAT_PENDING)
 
 # The hand-off excerpt and the partition budgets are generated from the
 # flat reports, the levels' own reports and the partitions' constraints.

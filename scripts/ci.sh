@@ -2,7 +2,10 @@
 # Runs every check that CI runs, in order, and prints one line a step.
 # A step that fails is a miss unless signoff/pending lists its key (a key
 # without a colon, for the project's own checks); signoff's own items are
-# judged by signoff against the same file.
+# judged by signoff against the same file. Flat timing, run by make
+# signoff, keys a session's miss as flat_timing_MODE_CORNER_CHECK (such as
+# flat_timing_func_slow_setup), and its row must give the worst slack in
+# ps as the session's report writes it (such as -3.0).
 set -u
 cd "$(dirname "$0")/.."
 

@@ -428,17 +428,76 @@ def write_budgets(path, scenes, alone, constraints_dir, layouts, modes, setup_co
     path.write_text("\n".join(out))
 
 
+# VERDICT
+# Every session's worst setup and hold slack, as its report writes it. A
+# miss fails unless signoff/pending has a row under its key that gives
+# that same figure, so a row stops covering a miss once the miss changes.
+def pending_rows(path):
+    if not path.exists():
+        return {}
+    rows = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            rows[words[0]] = " ".join(words[1:])
+    return rows
+
+
+def judge(folder, sessions, pending):
+    rows = pending_rows(pending)
+    results = []
+    for session in sessions:
+        figures = read_figures(folder / f"{session}.rpt", session)
+        for check in ("setup", "hold"):
+            for name in (f"{check}_wns_ps", f"{check}_failing"):
+                if name not in figures:
+                    raise Missing(f"{session}.rpt: no figure {name}")
+            key = f"flat_timing_{session}_{check}"
+            slack_ps = f"{figures[f'{check}_wns_ps']:.1f}"
+            failing = int(figures[f"{check}_failing"])
+            if float(slack_ps) >= 0 and failing == 0:
+                results.append(("PASS", key, f"{slack_ps} ps"))
+                continue
+            detail = f"{slack_ps} ps on {failing} endpoint{'s' if failing != 1 else ''}"
+            if key not in rows:
+                results.append(("FAIL", key, detail))
+            elif not re.search(rf"(?<![\w.+-]){re.escape(slack_ps)}(?![\w.])", rows[key]):
+                results.append(("FAIL", key, f"{detail}, listed in pending without this figure"))
+            else:
+                results.append(("OPEN", key, f"{detail} (listed in pending)"))
+    for verdict, key, detail in results:
+        print(f"{verdict:<5} {key}: {detail}")
+    failed = sum(verdict == "FAIL" for verdict, _, _ in results)
+    listed = sum(verdict == "OPEN" for verdict, _, _ in results)
+    print(f"{len(results) - failed - listed} passed, {failed} failed, {listed} open (listed in pending)")
+    return 1 if failed else 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes the flat timing excerpt and the partition budgets.")
+    parser = argparse.ArgumentParser(description="Judges the flat timing, or writes its excerpt and the "
+                                                 "partition budgets.")
     parser.add_argument("--flat", required=True, help="folder of the flat timing reports")
+    parser.add_argument("--check", action="store_true", help="judge the slack of each session in --sessions")
+    parser.add_argument("--sessions", nargs="+", help="sessions to judge, as MODE_CORNER")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
     parser.add_argument("--levels", help="folder of the levels' own reports (default: the flat folder's parent)")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"))
-    parser.add_argument("--layouts", required=True, help="commit at which the layouts were built")
+    parser.add_argument("--layouts", help="commit at which the layouts were built")
     parser.add_argument("--modes", nargs="+", default=MODES)
-    parser.add_argument("--excerpt", required=True)
-    parser.add_argument("--budgets", required=True)
+    parser.add_argument("--excerpt")
+    parser.add_argument("--budgets")
     args = parser.parse_args()
     flat = Path(args.flat)
+    if args.check:
+        if not args.sessions:
+            parser.error("--check needs --sessions")
+        try:
+            return judge(flat, args.sessions, Path(args.pending))
+        except Missing as problem:
+            print(f"flat_summary: {problem}")
+            return 1
+    if not (args.layouts and args.excerpt and args.budgets):
+        parser.error("--layouts, --excerpt and --budgets are needed unless --check is given")
     levels = Path(args.levels) if args.levels else flat.parent
     try:
         scenes = {(mode, corner): Scene(flat, mode, corner) for mode in args.modes for corner in CORNERS}

@@ -80,12 +80,13 @@ flat_timing() {
   rm -rf "$build"
 }
 
-# Each small lane holds one flop, so no path lies inside it.
+# Each small lane holds one flop, so no path lies inside it. The cases
+# read their own pending rows, since their session names are the design's.
 flat_session() {
   local build=$1
   shift
   make -s -C ../.. BUILD="$build" NUM_THREADS=1 FLAT_CONSTRAINTS=tests/checks/flat_timing/small \
-    FLAT_MODES=shift FLAT_CORNERS=slow FLAT_INSIDE=top "$@" flat-timing || return 1
+    FLAT_MODES=shift FLAT_CORNERS=slow FLAT_INSIDE=top FLAT_PENDING=/dev/null "$@" flat-timing || return 1
 }
 
 flat_timing good PASS true
@@ -97,6 +98,14 @@ flat_timing bare_input "drivers without parasitics: 1 whole" \
 flat_timing missing_figure "no figure: clock_skew_shift_slow_ps" true \
   FLAT_FIGURES="setup_wns_%_ps clock_skew_%_ps"
 flat_timing missing_inside "no figure: inside_setup_u_lane0_shift_slow_ps" true FLAT_INSIDE="top u_lane0"
+
+# The tight constraints miss setup by 60.6 ps and hold by 16.1 ps.
+tight=FLAT_CONSTRAINTS=tests/checks/flat_timing/tight
+flat_timing negative_setup "FAIL  flat_timing_shift_slow_setup: -60.6 ps" true $tight
+flat_timing negative_hold "FAIL  flat_timing_shift_slow_hold: -16.1 ps" true $tight
+flat_timing negative_listed PASS true $tight FLAT_PENDING=tests/checks/flat_timing/pending_both
+flat_timing negative_listed_stale "FAIL  flat_timing_shift_slow_setup: -60.6 ps on 7 endpoints, listed" true \
+  $tight FLAT_PENDING=tests/checks/flat_timing/pending_stale
 
 # FLAT SUMMARY
 # One small session at both corners gives the reports, beside the levels'
