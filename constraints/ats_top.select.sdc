@@ -27,9 +27,12 @@ set_multicycle_path -hold 9 -from $select -to [sram_inputs]
 
 # SCAN
 # The chains shift only in the shift mode, so the scan outputs carry
-# nothing here. scan_in reaches only lane 0's scan inputs, and the links
-# into the partitions' segments need no exception, since their timing
-# views time scan_in only in the shift mode.
+# nothing here. The partitions' timing views are written from their func
+# constraints, which cut their scan ports, so a view keeps the clock to
+# output arcs of its scan outputs but checks nothing at its scan inputs.
+# The links into the partitions' segments, from scan_in to lane 0 and from
+# each partition to the next, need no exception here. No mode of the top
+# times them, and only flat timing does.
 set_false_path -to [get_ports scan_out*]
 
 # The top's own segment follows lane 1's in every chain, so lane 1's scan
