@@ -50,7 +50,10 @@ set filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP
 
 # CHECKS
 # Endpoints that no mode times by design: the upper half of the register
-# write data, which no register reads, and the first stage of each reset
-# synchronizer, whose input is tied high.
+# write data, which no register reads, and the D pins of the two reset
+# synchronizers' first stages. Those take the asynchronous rst_n and
+# reg_rst_n, bounded only by the unclocked set_max_delay from the reset
+# ports, so the layout never repairs these two paths and only sign-off
+# times them.
 set unconstrained_expected {{reg_wdata\[1[6-9]\]} {reg_wdata\[2[0-9]\]} {reg_wdata\[3[01]\]}
-                            {u_reset.*.stage1$_DFF_P_/D}}
+                            {u_reset.u_rst_sync.stage1$_DFF_P_/D} {u_reset.u_reg_rst_sync.stage1$_DFF_P_/D}}
