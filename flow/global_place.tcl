@@ -93,11 +93,11 @@ if {$port_registers_at_pins} {
       set height [[$inst getMaster] getHeight]
       set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
       set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-      if {$pin_x <= [$die xMin]} {
+      if {[$box xMin] <= [$die xMin]} {
         set x [expr {[$core xMin] + $inset}]
-      } elseif {$pin_x >= [$die xMax]} {
+      } elseif {[$box xMax] >= [$die xMax]} {
         set x [expr {[$core xMax] - $inset - $width}]
-      } elseif {$pin_y <= [$die yMin]} {
+      } elseif {[$box yMin] <= [$die yMin]} {
         set y [expr {[$core yMin] + $inset}]
       } else {
         set y [expr {[$core yMax] - $inset - $height}]
