@@ -79,3 +79,9 @@ route_13_t2,ats_template,global_route,-44.7,-2047.9,1.0,47,,24545.9,116890,overf
 route_13_t3,ats_lane,global_route,0.2,0,8.1,4,,10394.7,65195,overflow_trials.rst
 route_13_t4,ats_lane,global_route,1.8,0,9.1,1,,10415.3,65360,overflow_trials.rst
 route_13_t5,ats_lane,global_route,-2.3,-6.2,9.4,2,,10424.8,64994,overflow_trials.rst
+route_14,ats_template,clock_tree,-36.4,-10394.3,8.0,,,23190.0,112507,dst7_layout.rst
+route_14,ats_template,final,-13.5,-117.2,0.3,96,0,24612.2,118843,dst7_layout.rst
+route_14,ats_lane,final,4.6,0,11.8,2,0,10332.3,64121,dst7_layout.rst
+route_14_t1,ats_template,clock_tree,-33.7,-4306.0,5.7,,,,115062,dst7_layout.rst
+route_15,ats_template,global_route,0.3,0,4.2,28,,24657.4,115827,dst7_layout.rst
+route_15,ats_template,final,7.9,0,9.4,28,0,24802.0,117845,dst7_layout.rst

@@ -1,0 +1,61 @@
+Layout round for the DST-VII kernel
+===================================
+
+The RTL of this round (commits d34aaae to 12a6101) changes every level:
+both kernel tables hold DST-VII as defined, the template partition's cost
+predictor takes DCT-VIII magnitudes from DST-VII rows over the reversed
+vector (64 passes a 16x16 side instead of 32), the top paces the residual
+at one beat every 4/N cycles, and STATUS takes both of its bits from one
+clk cycle. The bench gives ``dep16_cycles`` 350 (318 before, limit 370)
+and ``dep8_cycles`` 140. All runs are at 4 threads in the main build
+folder.
+
+First layout and the port registers
+-----------------------------------
+
+The first template partition layout (``route_14``) ended at -13.5 ps of
+setup (TNS -117 ps), 96 tracks of global route overflow, on the
+``cand_pair`` outputs and the ``lvl_data`` inputs::
+
+  cand_pair[6]$_DFFE_PP_/CLK   424.5   (reference register 365.0)
+  rebuffer4648 rebuffer15824 rebuffer4649 output16864   108 ps of wire
+  cand_pair[6] (out)           -13.5   slack (VIOLATED)
+
+The register sat at (171.5, 217.6) um and its pin at (174.3, 26.2) um.
+Global placement holds each port register beside its pin, but its edge
+test compared the pin's centre with the die's edge. A pin lies inside the
+die, so no east or west pin matched and all 175 registers of the east
+edge were held at one spot on the north edge. The test now compares the
+pin's box with the die's edges (commit 454b12d). Only the template
+partition holds its port registers, so the lane's global placement came
+out byte for byte as before.
+
+We also tried a three-pass cost predictor (``route_14_t1``: DCT-II and
+DST-VII of two vectors a cycle, then DST-VII over the four reversed
+vectors, 48 passes a 16x16 side). With the edge test mended it read
+-33.7 ps after the clock tree against -0.0 ps for the committed
+predictor, so it was not kept and is not in the tree.
+
+=============================  ==============  ==============
+template partition             ``route_14``    ``route_15``
+=============================  ==============  ==============
+setup after the clock tree     -36.4 ps        -0.0 ps
+setup at global route          -32.8 ps        +0.3 ps
+overflow, tracks / edges       96 / 96         28 / 28
+setup after the flow, SS       -13.5 ps        +7.9 ps
+hold after the flow, FF        +0.3 ps         +9.4 ps
+cells                          118,843         117,845
+SLVT share                     20.3%           26.5%
+=============================  ==============  ==============
+
+The lane followed the template partition's clock latency (415.1 ps
+after its clock tree against 417.9 ps). Its first route of the round
+ended at +4.6 ps; it is routed again on ``route_15``'s clock reference.
+
+What was not run
+----------------
+
+The session ended with the lane on its second route, the top not rebuilt
+on the new partition views, and of the whole sign-off runs only the
+template partition's started. Views, flat timing, scan and BIST maps of
+the new layouts were not made. The README gives the state.
