@@ -26,9 +26,17 @@ def test_kernel_tables_match_generator():
 def test_kernel_values():
     assert ats.KERNELS[8][0][1] == [89, 75, 50, 18, -18, -50, -75, -89]
     assert ats.KERNELS[16][0][1][:4] == [90, 87, 80, 70]
-    assert ats.KERNELS[16][1][0][:4] == [8, 25, 41, 55]
+    assert ats.KERNELS[16][1][0][:4] == [8, 17, 25, 33]
+    assert ats.KERNELS[16][1][0][-2:] == [88, 89]
     assert ats.KERNELS[16][2][0][:4] == [89, 88, 87, 84]
     assert max(abs(v) for size in (8, 16) for t in range(3) for row in ats.KERNELS[size][t] for v in row) == 90
+
+
+def test_dct8_rows_are_reversed_dst7_rows():
+    for size in (8, 16):
+        dst7, dct8 = ats.KERNELS[size][1], ats.KERNELS[size][2]
+        for k in range(size):
+            assert dct8[k] == [(-1) ** k * v for v in reversed(dst7[k])]
 
 
 def test_kernel_check_fails_on_edited_table(tmp_path, monkeypatch):
