@@ -48,14 +48,15 @@ cells                          118,843         117,845
 SLVT share                     20.3%           26.5%
 =============================  ==============  ==============
 
-The lane followed the template partition's clock latency (415.1 ps
-after its clock tree against 417.9 ps). Its first route of the round
-ended at +4.6 ps; it is routed again on ``route_15``'s clock reference.
+The lane's clock tree, built again on ``route_15``'s clock reference
+(417.9 ps after the template partition's clock tree), came out byte for
+byte as on ``route_14``'s, so the lane of this round is ``route_14``:
++4.6 ps setup at SS and +11.8 ps hold at FF after the flow, 2 tracks of
+overflow, no router violation, 64,121 cells, SLVT 14.3%.
 
 What was not run
 ----------------
 
-The session ended with the lane on its second route, the top not rebuilt
-on the new partition views, and of the whole sign-off runs only the
-template partition's started. Views, flat timing, scan and BIST maps of
+The top was not rebuilt on the new partition views, and of the whole
+sign-off runs only the template partition's was run. Views, flat timing, scan and BIST maps of
 the new layouts were not made. The README gives the state.
