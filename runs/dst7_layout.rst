@@ -60,3 +60,11 @@ What was not run
 The top was not rebuilt on the new partition views, and of the whole
 sign-off runs only the template partition's was run. Views, flat timing, scan and BIST maps of
 the new layouts were not made. The README gives the state.
+
+Picture
+-------
+
+``doc/images/ats_template_route_15.png`` is the routed template partition
+of ``route_15``: the floorplan of ``route_8``, with the 256x128 and
+256x32 pairs on the north and south edges and the four column macros on
+the east edge.
