@@ -54,6 +54,18 @@ byte as on ``route_14``'s, so the lane of this round is ``route_14``:
 +4.6 ps setup at SS and +11.8 ps hold at FF after the flow, 2 tracks of
 overflow, no router violation, 64,121 cells, SLVT 14.3%.
 
+Sign-off checks run on these layouts
+------------------------------------
+
+* The lane's timing (``signoff run signoff/ats_lane.toml --only slack``):
+  ``PASS slack 72 of 72``, setup +1.8 ps, hold +11.8 ps.
+* The top's mutants on main's RTL (``--only mutants``): ``PASS``, 100% of
+  all and 95% of control mutants killed.
+* The routed template partition proved equal to its RTL directly, in
+  55 s (``tools/equiv.sh``, ``ats_template_final``).
+* The four-state reset run, the BIST fault runs (37 of 37) and the BIST
+  map against them, and the own checks' cases pass on main's RTL.
+
 What was not run
 ----------------
 
