@@ -57,6 +57,11 @@ overflow, no router violation, 64,121 cells, SLVT 14.3%.
 Sign-off checks run on these layouts
 ------------------------------------
 
+* The template partition's whole run (``signoff run
+  signoff/ats_template.toml -j 10 --record``) stopped with the session's
+  background jobs after 10 checks, all passing: lock, size, bench,
+  placement, design, structure, coverage, grid, crossings and equiv (three
+  them. It gave no verdict and is not recorded in ``runs/signoff.csv``.
 * The lane's timing (``signoff run signoff/ats_lane.toml --only slack``):
   ``PASS slack 72 of 72``, setup +1.8 ps, hold +11.8 ps.
 * The top's mutants on main's RTL (``--only mutants``): ``PASS``, 100% of
@@ -69,8 +74,8 @@ Sign-off checks run on these layouts
 What was not run
 ----------------
 
-The top was not rebuilt on the new partition views, and of the whole
-sign-off runs only the template partition's was run. Views, flat timing, scan and BIST maps of
+The top was not rebuilt on the new partition views, and no whole
+sign-off run ended. Views, flat timing, scan and BIST maps of
 the new layouts were not made. The README gives the state.
 
 Picture
