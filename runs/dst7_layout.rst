@@ -60,8 +60,9 @@ Sign-off checks run on these layouts
 * The template partition's whole run (``signoff run
   signoff/ats_template.toml -j 10 --record``) stopped with the session's
   background jobs after 10 checks, all passing: lock, size, bench,
-  placement, design, structure, coverage, grid, crossings and equiv (three
-  them. It gave no verdict and is not recorded in ``runs/signoff.csv``.
+  placement, design, structure, coverage, grid, crossings and equiv
+  (three more were not applicable). It gave no verdict and is not
+  recorded in ``runs/signoff.csv``.
 * The lane's timing (``signoff run signoff/ats_lane.toml --only slack``):
   ``PASS slack 72 of 72``, setup +1.8 ps, hold +11.8 ps.
 * The top's mutants on main's RTL (``--only mutants``): ``PASS``, 100% of
