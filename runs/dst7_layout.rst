@@ -63,6 +63,12 @@ Sign-off checks run on these layouts
   placement, design, structure, coverage, grid, crossings and equiv
   (three more were not applicable). It gave no verdict and is not
   recorded in ``runs/signoff.csv``.
+* The template partition's timing alone (``--only slack``): ``FAIL
+  slack 69 of 72``, setup -1.0 ps at SS in func, bist and select on 4
+  endpoints (TNS -2.8 ps), all from ``tpl_pred_data`` to the
+  ``pred_data_q`` input registers (worst ``tpl_pred_data[9]``); hold
+  +9.4 ps. The flow's own final report read +7.9 ps. A timing ECO on
+  those four input registers is the next step for this layout.
 * The lane's timing (``signoff run signoff/ats_lane.toml --only slack``):
   ``PASS slack 72 of 72``, setup +1.8 ps, hold +11.8 ps.
 * The top's mutants on main's RTL (``--only mutants``): ``PASS``, 100% of
