@@ -186,17 +186,22 @@ $(BUILD)/%/hold.odb: $(BUILD)/%/hold.hash
 	@cat $(BUILD)/$*/hold.rpt
 
 # THRESHOLD ECO
-# The top's last repair: RVT cells on paths under a setup margin at SS go
-# to LVT where hold allows, on wires extracted as sign-off extracts them.
-$(BUILD)/%/vt.hash: $(BUILD)/%/hold.odb FORCE
+# The last repair of the top and of the template partition: RVT cells on
+# paths under a setup margin at SS go to LVT where hold allows, on wires
+# extracted as sign-off extracts them. The top takes it after its hold
+# ECO, the template partition after its timing ECO.
+VT_FROM_ats_template := eco
+VT_FROM_ats_top      := hold
+
+$(BUILD)/%/vt.hash: $(BUILD)/%/$$(VT_FROM_$$*).odb FORCE
 	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/vt_swap.tcl flow/extract.tcl flow/extract_vias.tcl)
 $(BUILD)/%/vt.odb: $(BUILD)/%/vt.hash
 	@echo "threshold eco: $*"
-	@CLOCK_TREE_BUILT=1 $(call layout,$*,vt_swap,$(BUILD)/$*/hold.odb)
+	@CLOCK_TREE_BUILT=1 $(call layout,$*,vt_swap,$(BUILD)/$*/$(VT_FROM_$*).odb)
 	@cat $(BUILD)/$*/vt.rpt
 
 ROUTED_ats_lane     := route
-ROUTED_ats_template := eco
+ROUTED_ats_template := vt
 ROUTED_ats_top      := vt
 
 # The routed design with its extracted wires, netlist and constraints.

@@ -17,8 +17,54 @@ set vt_setup_margin 6.0   ;# ps of setup at SS to reach on every endpoint
 set vt_hold_floor   8.0   ;# ps of hold that a swapped cell's paths keep
 set vt_most_swaps   200   ;# cells, in all
 
+# PORT REFERENCE
+# The constraints are read before the wires are, so the port budgets count
+# from the register nearest the mean clock arrival without wires. Sign-off
+# reads the wires first and takes the register nearest the mean on them.
+# On the template partition's route_15 the two differed by 10.9 ps of
+# arrival at SS, and sign-off read the prediction inputs 1.0 ps short
+# where this flow read +9.2 ps. The register is found again on the
+# extracted wires, and the input paths' setup at SS is taken that much
+# worse (never better); the hold floor of every swap rises by the FF
+# difference where it makes input hold worse.
+proc reference_pin {side} {
+  return [lindex [at_corner_mean clk $side] end]
+}
+proc sink_arrival {pin corner} {
+  set found [::clock_arrival::sinks clk]
+  set corners [lsearch -all -inline -regexp [dict keys $found] "(^|_)$corner\$"]
+  set time ""
+  foreach name $corners {
+    if {[dict exists $found $name $pin]} {
+      set time [dict get $found $name $pin]
+      break
+    }
+  }
+  if {$time eq ""} {
+    error "threshold eco: no $corner arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+set read_max [reference_pin max]
+set read_min [reference_pin min]
+
 source $flow_dir/extract.tcl
 extract_with_vias vt_extract $build_dir/vt_start.spef
+
+set wired_max [reference_pin max]
+set wired_min [reference_pin min]
+set input_shift [expr {max(0.0, [sink_arrival $wired_max slow] - [sink_arrival $read_max slow])}]
+set hold_shift  [expr {max(0.0, [sink_arrival $read_min fast] - [sink_arrival $wired_min fast])}]
+set vt_hold_floor [expr {$vt_hold_floor + $hold_shift}]
+puts [format "threshold eco: port reference read at %s, on wires %s: input setup %.1f ps worse at SS" \
+  [get_full_name $read_max] [get_full_name $wired_max] $input_shift]
+puts [format "threshold eco: hold reference read at %s, on wires %s: hold floor %.1f ps" \
+  [get_full_name $read_min] [get_full_name $wired_min] $vt_hold_floor]
+set input_names [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+proc from_input {end} {
+  global input_names
+  return [expr {[get_full_name [get_property $end startpoint]] in $input_names}]
+}
 
 set block [ord::get_db_block]
 set slow_scenes {}
@@ -28,14 +74,17 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
   }
 }
 proc worst_setup {} {
-  global slow_scenes
+  global slow_scenes input_shift
   set worst 1e30
   foreach scene $slow_scenes {
     set worst [expr {min($worst, [sta::worst_slack -max -scene $scene])}]
   }
+  foreach end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [get_property $end slack] - $input_shift)}]
+  }
   return $worst
 }
-puts [format "threshold eco: start setup %.1f ps at SS" [worst_setup]]
+puts [format "threshold eco: start setup %.1f ps at SS, input paths counted as sign-off counts them" [worst_setup]]
 
 # The LVT twin of an RVT cell, or "" where there is none of the same size.
 proc lvt_twin {cell} {
@@ -67,7 +116,8 @@ proc hold_through {cell} {
 set swapped {}
 set tried {}
 while {[llength $swapped] < $vt_most_swaps} {
-  set ends [find_timing_paths -path_delay max -slack_max $vt_setup_margin -group_path_count 1000 -sort_by_slack]
+  set ends [find_timing_paths -path_delay max -slack_max [expr {$vt_setup_margin + $input_shift}] \
+              -group_path_count 1000 -sort_by_slack]
   set done 0
   foreach end $ends {
     set endpoint [get_full_name [get_property $end endpoint]]
@@ -75,6 +125,9 @@ while {[llength $swapped] < $vt_most_swaps} {
       continue
     }
     dict set tried $endpoint 1
+    if {![from_input $end] && [get_property $end slack] >= $vt_setup_margin} {
+      continue
+    }
     set path_swaps 0
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
