@@ -194,7 +194,7 @@ VT_FROM_ats_template := eco
 VT_FROM_ats_top      := hold
 
 $(BUILD)/%/vt.hash: $(BUILD)/%/$$(VT_FROM_$$*).odb FORCE
-	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/vt_swap.tcl flow/extract.tcl flow/extract_vias.tcl)
+	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/vt_swap.tcl flow/port_reference.tcl flow/extract.tcl flow/extract_vias.tcl)
 $(BUILD)/%/vt.odb: $(BUILD)/%/vt.hash
 	@echo "threshold eco: $*"
 	@CLOCK_TREE_BUILT=1 $(call layout,$*,vt_swap,$(BUILD)/$*/$(VT_FROM_$*).odb)
@@ -206,7 +206,7 @@ ROUTED_ats_top      := vt
 
 # The routed design with its extracted wires, netlist and constraints.
 $(BUILD)/%/final.hash: $(BUILD)/%/$$(ROUTED_$$*).odb FORCE
-	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/final.tcl flow/extract.tcl flow/extract_vias.tcl)
+	@$(call stamp,$< $(FLOW_COMMON) flow/report.tcl flow/final.tcl flow/port_reference.tcl flow/extract.tcl flow/extract_vias.tcl)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.hash
 	@echo "final: $*"

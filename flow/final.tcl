@@ -13,12 +13,20 @@ source $::env(FLOW_DIR)/report.tcl
 # within 0.1 ps. The constraints stay as read before the wires: read again
 # here, the layout tool counted the template's output budgets from the
 # register nearest the FF mean at SS too (12 ps short).
+# The port paths are also counted from the registers that sign-off takes
+# on these wires (flow/port_reference.tcl), as the figures
+# signoff_ref_setup_wns_ps and signoff_ref_hold_wns_ps.
+source $flow_dir/port_reference.tcl
+port_reference_read
 source $flow_dir/extract.tcl
 extract_with_vias final_extract $build_dir/final.spef
+port_reference_wired
 
 # REPORT
 open_report $build_dir/final.rpt
 put_slack_figures
+put_figure signoff_ref_setup_wns_ps [format %.1f [port_reference_worst max]]
+put_figure signoff_ref_hold_wns_ps [format %.1f [port_reference_worst min]]
 put_clock_figures clk
 put_cell_figures
 put_integrity_figures

@@ -138,10 +138,12 @@ def main():
           f"percent of cells SLVT (at most {SLVT_LIMIT_PCT:g})")
 
     # TIMING
-    # Setup and hold of every mode and corner, on the extracted wires.
-    judge("setup", figure(final, "setup_wns_ps"), lambda v: v >= 0, "ps worst setup slack")
-    holds = [value for name, value in (final or {}).items() if re.fullmatch(r"hold_wns_\w+_ps", name)]
-    judge("hold", min(holds) if holds else None, lambda v: v >= 0, "ps worst hold slack")
+    # Setup and hold of every mode and corner, on the extracted wires, with
+    # the port paths counted from the registers that sign-off takes on them.
+    judge("setup", figure(final, "signoff_ref_setup_wns_ps"), lambda v: v >= 0,
+          "ps worst setup slack, ports counted as sign-off counts them")
+    judge("hold", figure(final, "signoff_ref_hold_wns_ps"), lambda v: v >= 0,
+          "ps worst hold slack, ports counted as sign-off counts them")
 
     for verdict, key, detail in results:
         print(f"{verdict:5} {key}: {detail}")

@@ -160,8 +160,10 @@ route() {
 }
 
 route good PASS true
-route hold "FAIL  route_ats_lane_hold: -3 ps" "sed -i 's/^hold_wns_fast_ps .*/hold_wns_fast_ps -3.0/' final.rpt"
-route hold_listed PASS "sed -i 's/^hold_wns_fast_ps .*/hold_wns_fast_ps -3.0/' final.rpt" route/pending_hold
+route hold "FAIL  route_ats_lane_hold: -3 ps" "sed -i 's/^signoff_ref_hold_wns_ps .*/signoff_ref_hold_wns_ps -3.0/' final.rpt"
+route hold_listed PASS "sed -i 's/^signoff_ref_hold_wns_ps .*/signoff_ref_hold_wns_ps -3.0/' final.rpt" route/pending_hold
+route setup_ports "FAIL  route_ats_lane_setup: -1.5 ps" "sed -i 's/^signoff_ref_setup_wns_ps .*/signoff_ref_setup_wns_ps -1.5/' final.rpt"
+route ports_unread "FAIL  route_ats_lane_hold: not read" "sed -i '/^signoff_ref_hold_wns_ps/d' final.rpt"
 route missing_report "FAIL  route_ats_lane_setup: not read" "rm final.rpt"
 route unparsed_report "unparsed line 'setup_wns_ps'" "sed -i 's/^setup_wns_ps .*/setup_wns_ps/' final.rpt"
 route unmatched "FAIL  route_ats_lane_unmatched_constraints: 1" \
