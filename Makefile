@@ -28,8 +28,10 @@ sdc = constraints/$(or $(CONSTRAINTS_OF_$(1)),$(1)).func.sdc
 CONSTRAINTS := $(wildcard constraints/*)
 constraints_of = $(wildcard constraints/$(1).*) constraints/registers.tcl
 
-# Every layout stage reads the level's settings and its own constraints.
-FLOW_COMMON = flow/setup.tcl flow/$*/settings.tcl $(call constraints_of,$*)
+# Every layout stage reads the level's settings, its own constraints and,
+# at the top, the partitions' LEF and timing views, which every stage that
+# repairs or reports timing reads.
+FLOW_COMMON = flow/setup.tcl flow/$*/settings.tcl $(call constraints_of,$*) $(ABSTRACTS_$*)
 
 # TARGETS
 .PHONY: synth-all place-all route-all gds-all views pictures-all
