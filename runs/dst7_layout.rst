@@ -78,12 +78,106 @@ Sign-off checks run on these layouts
 * The four-state reset run, the BIST fault runs (37 of 37) and the BIST
   map against them, and the own checks' cases pass on main's RTL.
 
+Frozen outlines and the port reference (``route_16``)
+-----------------------------------------------------
+
+The lane's whole sign-off run on ``route_14`` (``signoff run
+signoff/ats_lane.toml -j 10 --record``) ended ``SIGNOFF FAIL``: 27
+checks passed and ``goals`` failed on ``die_area_um2`` 16,076 against at
+least 16,079. The flow sized each partition's core from its netlist, and
+the DST-VII tables' smaller ROM logic gave a lane die of 126.68 x
+126.90 um. The top's core follows the lane's height, so the top built in
+CI on these views was lower, and its bump points differed from the
+committed ones. The template partition had grown by one site, to
+174.37 um. Both outlines are now fixed at the frozen sizes
+(``flow/ats_lane/outline.tcl``, ``flow/ats_template/outline.tcl``,
+commit 6274142), and every level was laid out again (``route_16``). The
+top's floorplan and bump points came out as committed.
+
+The template partition's 1.0 ps miss on ``route_15`` came from the port
+budgets' reference register. The layout reads the constraints before the
+wires, so it counted the input delays from the register nearest the mean
+clock arrival on unloaded clock wires (``u_inverse.d2_scaled[2][21]``),
+while sign-off reads the wires first and takes
+``u_store.g_left[2].u_column.rd[20]``, 10.9 ps later at SS; path for path
+the two agreed once the reference was allowed for (flow +9.2 ps, sign-off
+-1.0 ps on ``tpl_pred_data[9]``). On ``route_16`` the same cause showed
+at every level:
+
+* the template partition's input hold read +4.4 ps in the flow and
+  -0.4 ps at sign-off on ``lvl_data[40]`` (minimum register 4.8 ps
+  earlier at FF);
+* the top's ``ec_ready`` paths into the packer read -14.9 ps in the flow
+  and -0.04 ps at sign-off (``--only slack``, 2 endpoints), its input
+  budgets counting from a register that was late on the wires.
+
+``flow/port_reference.tcl`` (commit 3f740f8) finds sign-off's registers
+on the extracted wires and counts every input and output path from them.
+The threshold ECO, now also the template partition's last stage, swaps
+against those counts, and where an input's hold is short and no cell of
+its path has a slower twin of its footprint, the register's leaf buffer
+takes a faster threshold voltage, with the setup it takes from the
+leaf's other registers won back on their own gates. The final report
+writes ``signoff_ref_setup_wns_ps`` and ``signoff_ref_hold_wns_ps``, which
+the route check judges.
+
+A top built on new partition views kept the placement, tree and routes
+repaired against the old views whenever its floorplan came out byte for
+byte the same, since only the floorplan stamped the views. Every top
+stage now stamps them (commit a861b0b), and the top of ``route_16`` was
+built again from its scan swap on the final partition views.
+
+============================  =============  ==================  =============
+``route_16``                  lane           template partition  top
+============================  =============  ==================  =============
+setup at global route         -6.2 ps        +1.0 ps             -44.4 ps
+overflow, tracks              1              52                  7
+setup after the flow          +4.0 ps        +1.8 ps             -7.0 ps
+as sign-off counts the ports  +4.0 ps        +4.0 ps             +4.6 ps
+hold as sign-off counts them  +10.7 ps       -0.4 ps             +11.1 ps
+threshold ECO                 not taken      12 swaps, 2 leaves  18 swaps
+cells                         65,234         120,931             26,227
+SLVT share                    12.4%          26.1%               14.3%
+============================  =============  ==================  =============
+
+The first three rows are the layout's own counts, with the port budgets
+counted from the registers chosen on unloaded wires; the next two count
+the ports from the registers that sign-off takes on the extracted wires.
+
+Sign-off of ``route_16``
+------------------------
+
+Whole runs, one at a time, each ``signoff run signoff/LEVEL.toml -j N
+--record``::
+
+  SIGNOFF PASS ats_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ats_template: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  @TOP_LINE@
+
+* Lane (30 minutes at 10 cores): setup +4.0 ps, hold +10.7 ps, IR drop
+  0.85%, 58.1 mW.
+* Template partition (56 minutes at 10 cores): setup +4.0 ps, hold
+  +0.1 ps on ``lvl_data[30]`` (the thinnest margin of the design), IR drop
+  0.73%, 104.7 mW. Its route check reads that input -0.4 ps from the
+  same reference register, so ``route_ats_template_hold`` is listed in
+  ``signoff/pending``.
+* Top (@TOP_MIN@ minutes at 12 cores): @TOP_SUMMARY@
+* An earlier template partition run on ``route_16``, before the
+  threshold ECO's leaf step, failed ``slack`` on hold at FF only: -0.37 ps
+  on ``lvl_data[40]``, 1 of 40,365 endpoints.
+
+Own checks on ``route_16``: flat timing (``make flat-timing``, 16 of 16,
+worst setup +4.0 ps inside the lanes, hold +10.7 ps), scan shift through
+all 32 chains and the scan map against it, the BIST fault runs on the
+routed netlists and the BIST map against them (the map is unchanged), the
+bump points, and the route checks (above). The scan map and the partition
+budgets were generated again from this build.
+
 What was not run
 ----------------
 
-The top was not rebuilt on the new partition views, and no whole
-sign-off run ended. Views, flat timing, scan and BIST maps of
-the new layouts were not made. The README gives the state.
+The hand-off views' timing against the sign-off (``scripts/check_views.py``)
+was not run on ``route_16``.
 
 Picture
 -------
@@ -91,4 +185,6 @@ Picture
 ``doc/images/ats_template_route_15.png`` is the routed template partition
 of ``route_15``: the floorplan of ``route_8``, with the 256x128 and
 256x32 pairs on the north and south edges and the four column macros on
-the east edge.
+the east edge. ``doc/images/ats_lane_final.png``,
+``doc/images/ats_template_final.png`` and ``doc/images/ats_top_final.png``
+are the levels of ``route_16``.

@@ -85,3 +85,9 @@ route_14,ats_lane,final,4.6,0,11.8,2,0,10332.3,64121,dst7_layout.rst
 route_14_t1,ats_template,clock_tree,-33.7,-4306.0,5.7,,,,115062,dst7_layout.rst
 route_15,ats_template,global_route,0.3,0,4.2,28,,24657.4,115827,dst7_layout.rst
 route_15,ats_template,final,7.9,0,9.4,28,0,24802.0,117845,dst7_layout.rst
+route_16,ats_lane,global_route,-6.2,-22.5,8.9,1,,10373.4,64382,dst7_layout.rst
+route_16,ats_lane,final,4.0,0,10.7,1,0,10435.6,65234,dst7_layout.rst
+route_16,ats_template,global_route,1.0,0,-1.8,52,,24674.5,116896,dst7_layout.rst
+route_16,ats_template,final,1.8,0,4.4,52,0,24972.7,120931,dst7_layout.rst
+route_16,ats_top,global_route,-44.4,-767.9,7.3,7,,107974.9,25855,dst7_layout.rst
+route_16,ats_top,final,-7.0,-22.7,13.1,7,0,108003.3,26227,dst7_layout.rst
