@@ -152,7 +152,7 @@ Whole runs, one at a time, each ``signoff run signoff/LEVEL.toml -j N
 
   SIGNOFF PASS ats_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS ats_template: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  @TOP_LINE@
+  SIGNOFF PASS ats_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
 * Lane (30 minutes at 10 cores): setup +4.0 ps, hold +10.7 ps, IR drop
   0.85%, 58.1 mW.
@@ -161,7 +161,9 @@ Whole runs, one at a time, each ``signoff run signoff/LEVEL.toml -j N
   0.73%, 104.7 mW. Its route check reads that input -0.4 ps from the
   same reference register, so ``route_ats_template_hold`` is listed in
   ``signoff/pending``.
-* Top (@TOP_MIN@ minutes at 12 cores): @TOP_SUMMARY@
+* Top (50 minutes at 12 cores): setup +4.7 ps, hold +12.2 ps, IR drop 1.73% at
+  its bumps, 424.7 mW for the whole design, coverage 99.3% / 98.7%,
+  mutants 100% / 95%.
 * An earlier template partition run on ``route_16``, before the
   threshold ECO's leaf step, failed ``slack`` on hold at FF only: -0.37 ps
   on ``lvl_data[40]``, 1 of 40,365 endpoints.
