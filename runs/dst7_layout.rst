@@ -175,11 +175,15 @@ routed netlists and the BIST map against them (the map is unchanged), the
 bump points, and the route checks (above). The scan map and the partition
 budgets were generated again from this build.
 
-What was not run
-----------------
+Hand-off views
+--------------
 
-The hand-off views' timing against the sign-off (``scripts/check_views.py``)
-was not run on ``route_16``.
+``make views`` and ``python3 scripts/check_views.py`` on ``route_16``: 30
+of 30 comparisons within the tolerance of 14.2 ps. The top's stand-alone
+constraints read setup -6.7 ps in func, bist and select where sign-off
+reads +4.7 ps (-11.4 ps of 14.2): they are written from the layout's
+session, whose port budgets count from the registers chosen before the
+wires were read.
 
 Picture
 -------
