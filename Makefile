@@ -273,7 +273,7 @@ $(BUILD)/views/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(B
 	@echo "views: $$(@D)"
 
 $(BUILD)/views/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final.odb $(ABSTRACTS_$(1)) $(CONSTRAINTS) \
-                                flow/setup.tcl flow/$(1)/settings.tcl flow/view_constraints.tcl
+                                $(BUILD)/$(1)/final.spef flow/setup.tcl flow/$(1)/settings.tcl flow/view_constraints.tcl
 	@echo "view constraints: $(1) $$*"
 	@MODES=$$* VIEW_SDC=$$@ CLOCK_TREE_BUILT=1 $(call layout,$(1),view_constraints,$(BUILD)/$(1)/final.odb,_$$*)
 endef

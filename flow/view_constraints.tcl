@@ -117,7 +117,28 @@ foreach command $counted_commands {
   trace add execution $command enter count_read
 }
 
+# WIRES BEFORE CONSTRAINTS
+# Sign-off reads the extracted wires before the constraints, so that each
+# port budget counts from the register nearest the mean clock arrival on
+# the loaded clock wires. The layout's stages read the constraints first.
+# Here the level's extracted wires are read just before the first
+# constraint file, and the written file names the registers that sign-off
+# takes.
+set wires_read 0
+proc read_wires_first {call operation} {
+  if {!$::wires_read} {
+    set ::wires_read 1
+    read_spef $::build_dir/final.spef
+  }
+}
+trace add execution read_sdc enter read_wires_first
+
 source $::env(FLOW_DIR)/setup.tcl
+
+trace remove execution read_sdc enter read_wires_first
+if {!$wires_read} {
+  error "view constraints: no constraint file was read, so the wires were not read"
+}
 
 foreach command $counted_commands {
   trace remove execution $command enter count_read
