@@ -176,9 +176,9 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
 	@cat $(BUILD)/$*/eco.rpt
 
 # HOLD ECO
-# The top's entropy coder inputs are mended for hold at the pins of their
-# paths that have setup slack to spare, with delay cells, on the routed
-# database after the timing ECO.
+# The top's entropy coder inputs and the template partition's data inputs
+# are mended for hold at the pins of their paths that have setup slack to
+# spare, with delay cells, on the routed database after the timing ECO.
 $(BUILD)/%/hold.hash: $(BUILD)/%/eco.odb FORCE
 	@$(call stamp,$< $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/report.tcl flow/hold.tcl flow/extract.tcl flow/extract_vias.tcl)
 
@@ -191,8 +191,8 @@ $(BUILD)/%/hold.odb: $(BUILD)/%/hold.hash
 # The last repair of the top and of the template partition: RVT cells on
 # paths under a setup margin at SS go to LVT where hold allows, on wires
 # extracted as sign-off extracts them. The top takes it after its hold
-# ECO, the template partition after its timing ECO.
-VT_FROM_ats_template := eco
+# ECO; so does the template partition, whose hold ECO mends its data inputs.
+VT_FROM_ats_template := hold
 VT_FROM_ats_top      := hold
 
 $(BUILD)/%/vt.hash: $(BUILD)/%/$$(VT_FROM_$$*).odb FORCE

@@ -23,7 +23,21 @@ source $::env(FLOW_DIR)/report.tcl
 # wires left short with the finer steps of the ladder and, where the data
 # side has no room, on the clock side (below); the fourth mends what the
 # third's wires left, on the data side.
-set rounds         {10.0 10.0  12.0 0.0  3.0 1.0  3.0 1.0}
+#
+# The template partition takes the stage for its data inputs from the
+# lanes. Its hold repair before routing counted them from the register
+# chosen on unloaded clock wires; sign-off's register comes later at FF,
+# and on route_16 sign-off read lvl_data[30] at +0.1 ps and the route
+# check at -0.4 ps, with the path's delay cells already at RVT. Its inside
+# paths hold over 4 ps, so the aims below reach only the inputs: the first
+# round aims at 4 ps and keeps 6 ps of setup for the new wires, the second
+# aims at 3 ps with 4 ps kept. An input whose setup can't pay for the
+# smallest delay cell is left as it is.
+set rounds_of {
+  ats_top      {10.0 10.0  12.0 0.0  3.0 1.0  3.0 1.0}
+  ats_template {4.0 6.0  3.0 4.0}
+}
+set rounds [dict get $rounds_of $level]
 set added          {}
 set least_gain     10.5   ;# ps of hold at FF that the smallest delay cell gives
 set setup_per_hold 2.0    ;# ps of setup at SS that a delay cell costs for each ps of hold at FF
