@@ -6,12 +6,11 @@ which holds four lane partitions (``u_lane0`` to ``u_lane3``, all one
 ``ats_lane`` layout) and one template partition (``u_template``). The chip
 sees only the top's pins, its power pins on M9 and its bump feed points.
 The partitions' views are handed over as well, for flat timing and for
-anyone who opens the top. Everything below is read from the layouts of
-commit d64d01e, the lane at run ``route_10`` and the template partition
-at ``route_8`` in the run table (``runs/runs.csv``), as in release 1.0,
-and the top at ``route_12`` (``runs/routing_and_extraction.rst``), and
-from the whole sign-off runs of that build, unless a figure names
-another run.
+anyone who opens the top. Everything below is read from the layouts that
+commit f9690e4's flow builds, the lane at run ``route_16`` and the
+template partition and top at run ``route_17`` in the run table
+(``runs/runs.csv``, ``runs/dst7_layout.rst``), and from the whole
+sign-off runs of those layouts, unless a figure names another run.
 
 What the ports and registers do is specified in the interface
 specification. The function, floorplan and clocking are in the
@@ -72,16 +71,16 @@ top's final DEF.
 =====================  =====  ==========  ======  ==================================
 pins                   count  edge        layers  span (um)
 =====================  =====  ==========  ======  ==================================
-``ip_pred_*``          42     west        M4, M6  y 78.5 to 140.0
-``ip_res_*``           46     west        M4, M6  y 126.3 to 148.7
-``ip_desc_*``          18     west        M4, M6  y 137.8 to 206.8
-``ip_tpl_*``           42     west        M4, M6  y 164.5 to 189.3
-``ec_*``               82     east        M4, M6  y 130.1 to 139.2
+``ip_pred_*``          42     west        M4, M6  y 78.6 to 138.3
+``ip_res_*``           46     west        M4, M6  y 126.1 to 143.1
+``ip_desc_*``          18     west        M4, M6  y 139.0 to 210.6
+``ip_tpl_*``           42     west        M4, M6  y 147.5 to 189.1
+``ec_*``               82     east        M4, M6  y 130.3 to 139.2
 ``scan_in``            32     north       M5, M7  x 170.1 to 171.7
-``rst_n``              1      north       M5      x 171.9
-``reg_*``, bits used   61     north       M5, M7  x 173.5 to 178.1
-``test_mode``          1      north       M5      x 174.7
-``clk``                1      north       M5      x 202.2
+``rst_n``              1      north       M5      x 171.8
+``reg_*``, bits used   61     north       M5, M7  x 173.9 to 179.2
+``test_mode``          1      north       M7      x 175.8
+``clk``                1      north       M5      x 204.3
 ``scan_en``            1      north       M5      x 251.8
 ``reg_wdata[31:16]``   16     north       M5, M7  x 365.0 to 365.8
 ``scan_out``           32     north       M5, M7  x 366.6 to 368.3
@@ -98,14 +97,14 @@ level      pins                             count  edge   layers  span (um)
 =========  ===============================  =====  =====  ======  =================
 lane       all signal pins                  266    east   M4      y 31.2 to 96.3
 template   ``tpl_`` inputs                  106    west   M4, M6  y 1.1 to 218.1
-template   ``bist_`` inputs, ``clk``,       16     west   M4, M6  y 108.4 to 209.1
+template   ``bist_`` inputs, ``clk``,       16     west   M4, M6  y 78.5 to 209.1
            ``rst_n``
 template   ``scan_in``, ``scan_en``         33     west   M4, M6  y 0.7 to 218.5
-template   ``cand_`` outputs                24     east   M4, M6  y 74.8 to 208.0
-template   ``lvl_`` inputs                  69     east   M4, M6  y 23.6 to 138.9
-template   ``bist_fail``                    12     east   M4, M6  y 62.1 to 173.3
-template   ``tpl_release``, ``tpl_done``    2      east   M4, M6  y 139.9 to 161.3
-template   ``scan_out``                     32     east   M4, M6  y 156.9 to 167.5
+template   ``cand_`` outputs                24     east   M4, M6  y 24.1 to 67.5
+template   ``lvl_`` inputs                  69     east   M4, M6  y 42.2 to 134.7
+template   ``bist_fail``                    12     east   M4, M6  y 50.8 to 85.2
+template   ``tpl_release``, ``tpl_done``    2      east   M6      y 45.3 to 66.4
+template   ``scan_out``                     32     east   M4, M6  y 174.9 to 183.6
 =========  ===============================  =====  =====  ======  =================
 
 Power
@@ -148,7 +147,7 @@ partitions            centre  VDD strap        VSS strap
 ====================  ======  ===============  ===============
 ``u_lane0, u_lane2``  106.33  105.15 (added)   106.38
 ``u_lane1, u_lane3``  432.05  431.58 (added)   432.78 (added)
-``u_template``        269.19  269.61 (added)   268.38
+``u_template``        269.19  269.61 (added)   270.81 (added)
 ====================  ======  ===============  ===============
 
 Bumps
@@ -159,9 +158,10 @@ The top is fed at its bump pads. A 16 um pad of each rail stands every
 over the template partition's centre, which leaves every lane's centre
 13 um from a column. VDD pads stand at y = 25 + 50k um and VSS pads 25 um
 above them. The first column lies over the west strip and feeds both rails
-of the input buffers, which draw 74 mW between them. The VSS pad at
-(519.19, 250) would touch the keep-out and is left out, which gives 55 VDD
-and 54 VSS pads.
+of the input buffers, which draw 63.8 mW between them in sign-off's
+power analysis at TT, and 1.5 mW more for each of their eight register
+files. The VSS pad at (519.19, 250) would touch the keep-out and is left
+out, which gives 55 VDD and 54 VSS pads.
 
 The M9 mesh is offset so that a VSS strap runs under the centre of every
 VSS pad, because VSS dropped more in the west strip, and two VDD straps run
@@ -195,16 +195,17 @@ of its Liberty power.
 =====================  ==============  =====  ======  ==============================
 level                  share           VDD    VSS     run
 =====================  ==============  =====  ======  ==============================
-lane                   1%              0.57%  0.79%   route_10
-template partition     1%              0.90%  0.59%   route_8
-top, at its bumps      2%              1.74%  1.84%   route_12
+lane                   1%              0.57%  0.85%   route_16
+template partition     1%              0.73%  0.52%   route_17
+top, at its bumps      2%              1.73%  1.72%   route_17
 =====================  ==============  =====  ======  ==============================
 
-The top's worst point on VDD is lane 0's centre and on VSS a clock
-buffer in the west strip beside the input buffers' register files. Adding the worst drop inside
-either partition to the top's worst gives at most 2.64% (VDD) and 2.63%
-(VSS), within the 3%. At TT on the bench's sustained
-workload the lane draws 58.4 mW and the template partition 100.3 mW.
+The top's worst point on VDD is lane 0's centre and on VSS the register
+file of input buffer ``u_input.g_res[1]`` in the west strip. Adding the
+worst drop inside either partition to the top's worst gives at most
+2.46% (VDD) and 2.57% (VSS), within the 3%. At TT on the bench's
+sustained workload the lane draws 58.1 mW, the template partition
+104.7 mW and the whole design 424.6 mW.
 
 Clocks
 ------
@@ -235,9 +236,9 @@ is a plain AND-OR gate and can clip a clock pulse when ``test_mode``
 changes while either clock runs, so ``test_mode`` is changed only with the
 block quiet and the register port is reset afterwards.
 
-The clock reaches the top's own registers 612.3 ps after the ``clk`` pin
-at SS and 345.3 ps at FF on their mean in the top's sign-off run. The lane
-and the template partition have 374.2 ps and 378.6 ps of insertion delay
+The clock reaches the top's own registers 614.1 ps after the ``clk`` pin
+at SS and 344.8 ps at FF on their mean in the top's sign-off run. The lane
+and the template partition have 396.8 ps and 411.7 ps of insertion delay
 inside them at SS in their sign-off runs, within 20 ps of each other.
 
 Resets
@@ -397,24 +398,23 @@ views hold. It then times each mode of each level from the views alone in
 a fresh session, setup at SS and hold at FF, and fails where the slack
 differs from that sign-off's by more than 2% of the period. Since commit
 fdd8021 the hand-off SPEF is extracted as sign-off extracts it (OpenROAD,
-with the kit's via resistance); on the rebuilt top all 30 checks agree
-(``runs/routing_and_extraction.rst``). Before, the layout tool's
+with the kit's via resistance), and on the layouts above all 30 checks
+agree, the top's func setup within 0.9 ps (``runs/dst7_layout.rst``).
+Before, the layout tool's
 extraction, without via resistance, read the top's shift setup 30.4 ps
 below sign-off on chain 0's path to ``scan_out[0]``.
 
 Each port of a view's constraints has a ``-max`` and a ``-min`` delay,
 each with its own ``-reference_pin``: the register nearest the mean clock
-arrival at SS for ``-max`` and at FF for ``-min``, both chosen in the
-layout session that wrote the file. The layout tool's timer keeps both
-(at the top it launches ``ec_ready``'s setup paths from a register clocked
-at 656 ps at SS and its hold paths from one clocked at 322 ps at FF), but
-OpenSTA, as the views check runs it, kept one reference pin for a port and
-clock, the one read last, which in these files is the ``-min`` one, so it
-counted both budgets from the ``-min`` register (seen on ``ec_ready`` and
-``scan_out[0]`` of the top). Sign-off chooses one
-register in each corner's session. A timer that keeps both pins reads the
-view's ``-max`` budgets from the other register, which at the top is
-chosen before the wires were read.
+arrival at SS for ``-max`` and at FF for ``-min``. The files are written
+from a session that reads the extracted wires before the constraints, as
+sign-off does, so both are the registers that sign-off takes. A timer
+that keeps both pins, as the layout tool's does, counts each budget from
+its own register. OpenSTA, as the views check runs it, kept one reference
+pin for a port and clock, the one read last, which in these files is the
+``-min`` one, so it counts both budgets from the ``-min`` register (seen
+on ``ec_ready`` and ``scan_out[0]`` of the top). Sign-off chooses one
+register in each corner's session.
 
 Timing budgets
 --------------
@@ -431,25 +431,28 @@ and FF, with 21 ps and 8 ps of uncertainty and 5% OCV.
 Known limits and open items
 ---------------------------
 
-Every level's whole run gives ``SIGNOFF PASS`` on the layouts of
-d64d01e (the top on ``route_12``). The items below are listed with their figures
-in ``signoff/pending`` or in the README.
+Every level's whole run gives ``SIGNOFF PASS`` on the layouts above.
+The items below are listed with their figures in ``signoff/pending`` or
+in the README.
 
 * The ``ec_ready`` input's paths into the packer have a narrow window:
   the port's budget counts from the mean clock arrival at the top's
   registers, and the packer's leaves, on long wires at the east edge,
   are clocked apart from that mean (on ``route_10``, 64 ps after it at FF
-  and 80 ps before it at SS). The
-  top's hold ECO and threshold ECO stages close them at sign-off (setup
-  +2.0 ps at SS, hold +12.4 ps at FF), partly by clocking packer
-  registers through delay cells of their own. An entropy coder that drives ``ec_ready`` later
-  than the budget's minimum of 0 ps after the clock gains hold margin
-  one for one; one that uses more than 355 ps of the period loses setup
-  one for one, with about 2 ps to spare.
-* Global routing ends over the adjusted capacity at every level, by 2
-  tracks on 2 gcell edges in the lane, 28 tracks on 27 edges in the
-  template partition and 9 tracks on 8 edges at the top (beside the
-  lanes' pin edges). Detailed routing ends with no violation at every
+  and 80 ps before it at SS). The top's hold ECO and threshold ECO
+  stages close them at sign-off (hold +10.7 ps at FF in func, the top's
+  worst in that mode; the top's setup is +9.0 ps at SS). An entropy
+  coder that drives ``ec_ready`` later than the budget's minimum of 0 ps
+  after the clock gains hold margin one for one; one that uses more than
+  355 ps of the period loses setup one for one.
+* The template partition's data inputs from the lanes hold by +2.0 ps
+  at FF at sign-off (``lvl_data[7]``), the thinnest margin of the
+  design. Their budgets assume a lane register drives each of them, as
+  in the top, with a minimum of 2% of the period.
+* Global routing ends over the adjusted capacity at every level, by 1
+  track on 1 gcell edge in the lane, 52 tracks on 52 edges in the
+  template partition and 12 tracks on 12 edges at the top (10 of them
+  beside lanes 1 and 3's pin edges). Detailed routing ends with no violation at every
   level. The trials on it are in ``runs/routing_and_extraction.rst`` and
   ``runs/overflow_trials.rst``.
 * The proof of the routed lane against its RTL stays undecided. Each

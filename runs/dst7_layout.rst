@@ -185,12 +185,103 @@ reads +4.7 ps (-11.4 ps of 14.2): they are written from the layout's
 session, whose port budgets count from the registers chosen before the
 wires were read.
 
+Template partition input hold (``route_17``)
+--------------------------------------------
+
+On ``route_16`` sign-off read the template partition's hold at
++0.1 ps on ``lvl_data[30]``, and the route check -0.4 ps. The inputs
+from the lanes pass two delay cells that are RVT already, so the
+threshold ECO had no slower twin to take, and its leaf step could not
+speed up the register's leaf without taking the setup of the leaf's
+other registers below 3 ps. The hold repair of the earlier stages had
+aimed at 6 ps, but counted from the register chosen on unloaded clock
+wires, 4.8 ps earlier at FF than sign-off's.
+
+The template partition now takes the hold ECO (``flow/hold.tcl``) after
+its timing ECO and before its threshold ECO (commit 0cba7cf). The
+stage reads the constraints again on the extracted wires, so its
+minimum delays count from sign-off's register, and it aims at 4 ps
+(keeping 6 ps of setup) and then at 3 ps (keeping 4 ps). Inside the
+partition every path holds over 4 ps, so only the data inputs are
+mended. The stage started at -0.6 ps (30 inputs under 4 ps). It added 8
+delay cells and moved 5 buffers to a slower threshold voltage, and
+ended at +1.8 ps with setup 5.0 ps by its own count. Seven inputs
+between 1.8 and 3.0 ps were left as they were: the smallest delay cell
+gives about 10 ps of hold, and their setup could not pay for it. The
+stage took about 12 minutes, and a second run on the same input wrote
+the same layout (same DEF digest). The threshold ECO then started at setup 2.9 ps
+as sign-off counts the ports. The stage counts maximum delays from the
+minimum's register too, so it had read those paths' setup about 3 ps
+high. It swapped 15 cells and one clock leaf, and ended at setup 3.2 ps
+and hold 1.4 ps. The lane is ``route_16``'s, unchanged. The top was
+built again on the new views, from its floorplan.
+
+============================  ==================  =============
+``route_17``                  template partition  top
+============================  ==================  =============
+setup at global route         +1.0 ps             -32.8 ps
+overflow, tracks              52                  12
+setup after the flow          +1.0 ps             -0.7 ps
+as sign-off counts the ports  +3.2 ps             +6.5 ps
+hold as sign-off counts them  +1.4 ps             +8.1 ps
+hold ECO                      8 cells, 5 slowed   253 cells, 13 slowed
+threshold ECO                 15 swaps, 1 leaf    32 swaps
+cells                         120,939             27,009
+SLVT share                    26.1%               15.8%
+============================  ==================  =============
+
+The template partition's global route is ``route_16``'s. The top's 12
+tracks of overflow are 10 at lanes 1 and 3's pin edges beside the
+channel crossing east of the template partition, 1 north of the
+template partition near its west end and 1 in the channel east of it
+near its south-east corner.
+
+Sign-off of ``route_17``, whole runs one at a time::
+
+  SIGNOFF PASS ats_template: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ats_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+* Template partition (56 minutes at 10 cores): setup +3.5 ps at SS,
+  hold +2.0 ps at FF on ``lvl_data[7]`` (was +4.0 ps and +0.1 ps), power
+  104.7 mW.
+* Top (61 minutes at 12 cores): setup +9.0 ps at SS, hold +9.6 ps at FF
+  (+10.7 ps in func, on ``ec_ready`` into the packer), IR drop 1.73% VDD
+  and 1.72% VSS at its bumps, 424.6 mW for the whole design, coverage
+  99.3% / 98.7%, mutants 100% / 95%.
+
+Own checks on ``route_17``: flat timing (``make flat-timing``, 16 of 16
+sessions meet: setup +4.0 ps inside the lanes, hold +8.1 ps in func on
+the top's ``ec_ready`` paths into the packer and +7.7 ps in shift,
+crossings +17.5 ps setup and +27.0 ps hold), the route checks (the template partition's hold row is
+gone), scan shift through all 32 chains and the scan map against it,
+the BIST fault runs on the routed netlists and the BIST map against them
+(the map is unchanged), the bump points (unchanged), the routed template
+partition and top proved equal to their synthesized netlists
+(``tools/equiv_routed.sh``), and the routed template partition proved
+equal to its RTL directly in 47 s (``tools/equiv.sh``,
+``ats_template_final``). The scan map and the partition budgets were
+generated again from this build.
+
+Hand-off views of ``route_17``
+------------------------------
+
+The views' constraint files now read the extracted wires before the
+constraints (commit f8069cb), so each port's ``-max`` and ``-min``
+budgets name the registers that sign-off takes. ``make views`` and
+``python3 scripts/check_views.py``: 30 of 30 comparisons within the
+tolerance of 14.2 ps. The top's func, bist and select setup reads
++8.1 ps where sign-off reads +9.0 ps (on ``route_16``, with the
+registers chosen before the wires, -6.7 ps against +4.7 ps). The
+template partition's hold reads +1.6 ps against +2.0 ps. The lane's
+views name new registers, and its figures are unchanged.
+
 Picture
 -------
 
 ``doc/images/ats_template_route_15.png`` is the routed template partition
 of ``route_15``: the floorplan of ``route_8``, with the 256x128 and
 256x32 pairs on the north and south edges and the four column macros on
-the east edge. ``doc/images/ats_lane_final.png``,
-``doc/images/ats_template_final.png`` and ``doc/images/ats_top_final.png``
-are the levels of ``route_16``.
+the east edge. ``doc/images/ats_lane_final.png`` is the lane of
+``route_16``, and ``doc/images/ats_template_final.png`` and
+``doc/images/ats_top_final.png`` are the template partition and top of
+``route_17``.

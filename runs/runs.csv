@@ -91,3 +91,6 @@ route_16,ats_template,global_route,1.0,0,-1.8,52,,24674.5,116896,dst7_layout.rst
 route_16,ats_template,final,1.8,0,4.4,52,0,24972.7,120931,dst7_layout.rst
 route_16,ats_top,global_route,-44.4,-767.9,7.3,7,,107974.9,25855,dst7_layout.rst
 route_16,ats_top,final,-7.0,-22.7,13.1,7,0,108003.3,26227,dst7_layout.rst
+route_17,ats_template,final,1.0,0,6.2,52,0,24973.2,120939,dst7_layout.rst
+route_17,ats_top,global_route,-32.8,-513.6,5.2,12,,108057.1,26657,dst7_layout.rst
+route_17,ats_top,final,-0.7,-1.7,12.7,12,0,108080.9,27009,dst7_layout.rst

@@ -18,33 +18,33 @@ ats_lane,wire_length_um,317867
 ats_template,bench_bist_cycles,3549
 ats_template,bench_dep16_cycles,350
 ats_template,bench_dep8_cycles,140
-ats_template,cell_area_um2,17500.7
+ats_template,cell_area_um2,17501.2
 ats_template,core_area_um2,37370.8
 ats_template,die_area_um2,38216.2
 ats_template,excepted_endpoints,2056
 ats_template,exceptions,13
-ats_template,hold_slack_ns,6.7e-05
+ats_template,hold_slack_ns,0.001973
 ats_template,multicycles,19
 ats_template,period_ns,0.709
 ats_template,power_mw,104.677
-ats_template,setup_slack_ns,0.003968
+ats_template,setup_slack_ns,0.003528
 ats_template,synth_cells,93178
 ats_template,timed_endpoints,180996
-ats_template,wire_length_um,879612
+ats_template,wire_length_um,879616
 ats_top,bench_bist_cycles,3549
 ats_top,bench_dep16_cycles,350
 ats_top,bench_dep8_cycles,140
-ats_top,cell_area_um2,3715
+ats_top,cell_area_um2,3792.68
 ats_top,core_area_um2,143201
 ats_top,die_area_um2,144941
-ats_top,excepted_endpoints,1856
+ats_top,excepted_endpoints,1916
 ats_top,exceptions,25
-ats_top,hold_slack_ns,0.01219
+ats_top,hold_slack_ns,0.009558
 ats_top,max_delays_ns,5.709
 ats_top,multicycles,19
 ats_top,period_ns,0.709
-ats_top,power_mw,424.713
-ats_top,setup_slack_ns,0.004671
+ats_top,power_mw,424.605
+ats_top,setup_slack_ns,0.009017
 ats_top,synth_cells,16215
 ats_top,timed_endpoints,45935
-ats_top,wire_length_um,391419
+ats_top,wire_length_um,390757
