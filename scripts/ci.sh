@@ -109,16 +109,15 @@ step bump_points 60 bash -c "tail -n +3 signoff/ats_top_bumps.toml | cmp - build
 
 # EQUIVALENCE
 # Every synthesized netlist is proved equal to the RTL, and every routed
-# netlist to its synthesized one, register by register. The routed
-# template partition's direct proof against the RTL decides as well; the
-# routed lane's ended undecided in each of three tries (13 to 22 minutes),
-# so it is not run here.
+# netlist to its synthesized one, register by register. Each routed
+# partition is also proved equal to its RTL directly.
 for level in ats_lane ats_template ats_top; do
   step "equiv_$level" 3600 bash tools/equiv.sh "$level"
 done
 for level in ats_lane ats_template ats_top; do
   step "equiv_${level}_routed" 900 bash tools/equiv_routed.sh "$level" "" "" 600
 done
+step equiv_ats_lane_final 3600 bash tools/equiv.sh ats_lane build/ats_lane/final.v ats_lane_final
 step equiv_ats_template_final 3600 bash tools/equiv.sh ats_template build/ats_template/final.v ats_template_final
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
