@@ -452,9 +452,6 @@ in the README.
 * Global routing ends over the adjusted capacity at every level, by 1
   track on 1 gcell edge in the lane, 52 tracks on 52 edges in the
   template partition and 12 tracks on 12 edges at the top (10 of them
-  beside lanes 1 and 3's pin edges). Detailed routing ends with no violation at every
-  level. The trials on it are in ``runs/routing_and_extraction.rst`` and
-  ``runs/overflow_trials.rst``.
-* The proof of the routed lane against its RTL stays undecided. Each
-  routed netlist is proved against its synthesized netlist instead.
-
+  beside lanes 1 and 3's pin edges). Detailed routing ends with no
+  violation at every level. The trials on it are in
+  ``runs/routing_and_extraction.rst`` and ``runs/overflow_trials.rst``.

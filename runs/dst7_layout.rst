@@ -262,6 +262,12 @@ equal to its RTL directly in 47 s (``tools/equiv.sh``,
 ``ats_template_final``). The scan map and the partition budgets were
 generated again from this build.
 
+The routed lane of ``route_16`` was proved equal to main's RTL directly
+in 32 s (``tools/equiv.sh ats_lane build/ats_lane/final.v``, 6
+threads). On the release's RTL the same proof had ended undecided in
+four tries (``runs/release_1_0.rst``). CI now runs it beside the
+template partition's (``equiv_ats_lane_final``).
+
 Hand-off views of ``route_17``
 ------------------------------
 
